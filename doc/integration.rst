@@ -1,0 +1,161 @@
+=============================
+Nokoue-PNC integration notes
+=============================
+
+These notes are for you if you put Nokoue-PNC on a board between the interrogator's dual ADC and
+the host FPGA. The pins, registers, frame format and pin timing are specified in *Nokoue-PNC
+interface*, and the figures below refer to it.
+
+
+Clocks
+======
+
+Feed ``clk_core`` with 100 MHz from the board reference. The ADC's data clock ``adc_clk`` must
+come from the same reference, at any phase. The chip's FIFO absorbs phase and slow drift only, so
+an ADC clock on its own oscillator will overflow or underflow the FIFO within a long sweep.
+
+``jtag_tck`` (at most 25 MHz) and ``spi_sck`` (at most 10 MHz) are asynchronous to both and may
+stop when unused. ``out_clk`` is ``clk_core`` forwarded from the chip's own clock tree, and it
+runs whenever ``clk_core`` runs, in reset too.
+
+
+Reset sequence
+==============
+
+1. Hold ``rst_n`` low while the supplies come up, with ``test_mode``, ``scan_en`` and
+   ``sweep_start`` low.
+2. Start ``clk_core`` and ``adc_clk``. Keep ``rst_n`` low for at least its minimum length
+   (*Nokoue-PNC specification*, Resets) after both run, then raise it. Each domain leaves reset
+   two cycles of its own clock later.
+3. Reset the TAP, either with ``jtag_trst_n`` low for at least its minimum length or with five
+   TCK cycles at TMS = 1. If you leave ``jtag_trst_n`` unconnected, tie it high and use TMS.
+4. Write the registers over SPI. The port accepts a transfer from the first core cycle after the
+   reset ends.
+5. Raise ``sweep_start`` to begin the first sweep.
+
+If ``sweep_start`` is high when the reset ends, the chip sees a rising edge and starts a sweep at
+once. A later ``rst_n`` stops the sweep and cuts off the frame in flight, and the chip then waits
+for the next rising edge of ``sweep_start``. ``jtag_trst_n`` touches only the TAP.
+
+
+Starting a sweep
+================
+
+Write the per-sweep registers (N0, FRAC, RAMP_RATE, FREQ_k) so that the last write completes at
+least 1 us before ``sweep_start`` rises. A write inside that window may apply to this sweep or the
+next. Deskew taps (TAP_k_j) take effect at once, so write them between sweeps.
+
+Sample t = 0 of the sweep is the ADC word present at the pins at the sixth rising edge of
+``adc_clk`` after the first edge that samples ``sweep_start`` high. Change ``sweep_start`` well
+away from the rising edges of ``adc_clk``. An edge close to ``adc_clk`` may be sampled one cycle
+late, and t = 0 then moves by one sample.
+
+The first outputs of each lane after a sweep start are invalid while the lane fills (lane k has
+30 + 8 x (N0 + k) such outputs). A new rising edge of ``sweep_start`` ends the sweep at any time.
+To step the first window, write N0 and start the next sweep.
+
+
+SPI
+===
+
+The port runs in SPI mode 0 with 40-bit transfers, one per ``spi_cs_n`` low period. Drive MOSI
+from the falling edges of SCK and sample MISO at the rising edges. MISO is valid within the
+chip's delay after each falling edge, so at 10 MHz you have 5 ns of setup at your pin less the
+board delay. Use a slower SCK if your device needs more.
+
+Two examples:
+
+* Write N0 = 4: send 0x0100000004 (R/W 0, address 0x01, data 4).
+* Read STATUS: send 0x84 followed by 32 bits of any value, and read the 32 data bits on MISO at
+  rising edges 9 to 40.
+
+
+JTAG
+====
+
+Drive TMS and TDI after the rising edge of TCK, and sample TDO at the falling edge of TCK. The
+chip changes TDO after each falling edge, so the falling edge at which you sample still shows the
+previous bit. The bit order is that of a standard host. Only the edges move by half a period.
+This is an integration requirement, because the chip's TDO pad is too slow for a host that
+samples at the rising edge.
+
+
+Output bus
+==========
+
+Sample ``out_data``, ``out_frame`` and ``out_valid`` at each rising edge of ``out_clk`` at your
+pins. Route ``out_clk`` and the ten data lines with matched lengths, so that the window of the
+interface's pin timing reaches your device intact. The load on each line must not exceed 5 pF.
+
+A frame starts at the byte with ``out_frame`` = 1 and has 1,024 bytes while ``out_valid`` stays
+1. If ``out_valid`` falls before the frame is complete, the chip aborted it (core reset or BIST
+start), and you should discard it. H2 tells you where a new sweep begins inside a frame.
+
+A lane sample with I = Q = 0x8000 (bytes 0x80, 0x00, 0x80, 0x00) carries no data. The chip sends
+it while a lane fills after a sweep start and for the rest of a sweep after a FIFO error.
+STATUS and header byte H3 tell which error occurred.
+
+
+Scan and test pins
+==================
+
+In function and BIST, hold ``test_mode`` and ``scan_en`` low. Tie them low on the board if no
+tester drives them.
+
+For scan test the tester drives ``test_mode`` = 1 and shifts at 25 MHz on ``clk_core``, with
+``scan_en`` = 1 to shift and 0 to capture at 10 ns. The eight scan inputs are
+``adc_main_data[7:0]`` and the eight scan outputs are ``out_data[7:0]``, so the ADC must not
+drive the main data bus during scan test. In ``test_mode`` the resets act directly from
+``rst_n``. The chain descriptions come with the hand-off views.
+
+
+Memory BIST procedure
+=====================
+
+Before you start, run ``clk_core`` at 100 MHz, hold ``rst_n`` high, ``test_mode`` and
+``scan_en`` low, and reset the TAP. The run stops any sweep. TDI and TDO bits are listed in
+shift order, LSB first, and every sequence starts and ends in Run-Test/Idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - Step
+     - Action
+     - TMS, TDI
+     - Expected on TDO
+   * - 1
+     - select MBIST_CTRL (IR 1000)
+     - TMS 1, 1, 0, 0, then TDI 0, 0, 0, 1 with TMS 0, 0, 0, 1, then TMS 1, 0
+     - 1, 0, 1, 0 during the IR shift
+   * - 2
+     - start on all nine macros (0x3FF)
+     - TMS 1, 0, 0, then ten TDI 1 with TMS 1 on the tenth only, then TMS 1, 0
+     - the mask captured before the start, then 0 for bit 9
+   * - 3
+     - wait in Run-Test/Idle
+     - TMS 0 for about 5,200 TCK cycles at 25 MHz
+     -
+   * - 4
+     - select MBIST_STATUS (IR 1001)
+     - as step 1 with TDI 1, 0, 0, 1
+     - 1, 0, 1, 0
+   * - 5
+     - read the status
+     - TMS 1, 0, 0, then 13 TDI 0 with TMS 1 on the 13th only, then TMS 1, 0
+     - poll until done (bit 10) is 1, then read once more
+   * - 6
+     - judge
+     - the last read of step 5
+     - 0x0600 on a pass
+
+A run takes about 20,500 ``clk_core`` cycles (205 us), which is the wait of step 3. The exact
+count will be entered here from the mbist_sweep bench run.
+
+The 13 status bits arrive in the order fail[0] to fail[8], pass, done, busy, core_in_reset. A
+pass reads 0x0600 (done and pass set, no fail flag). A failing macro i sets fail[i] and clears
+pass. Macros 0 to 3 are the history banks, 4 to 6 the lane memories, 7 the main delay and 8 the
+output buffer. If bit 12 (core_in_reset) is 1, the start was ignored because the core was in
+reset. Raise ``rst_n`` and repeat from step 1.
+
+After the run the chip stays idle. Start a sweep to return to function.

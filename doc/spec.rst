@@ -1,0 +1,805 @@
+========================
+Nokoue-PNC specification
+========================
+
+Nokoue-PNC removes laser phase noise from the traces of a long-range OFDR fiber interrogator.
+You place it between the interrogator's dual 14-bit ADC and its host FPGA. The chip measures the
+laser's phase noise on the auxiliary interferometer and takes it out of the main interferometer's
+beat in three range windows at once. It is one flat chip in IHP SG13G2 (top ``nokoue_pnc`` with
+the pad ring, core ``pnc_core``) with 80 pads and nine SRAM macros, clocked at 100 MHz.
+
+What you see at the pins and registers is specified in *Nokoue-PNC interface*. This document
+gives what lies behind them, and the reference model and the RTL both implement it.
+
+
+Data flow
+=========
+
+A sample pair enters every cycle and no unit ever stalls. Both ADC channels are captured on the
+ADC data clock and cross into the core clock through one asynchronous FIFO.
+
+The auxiliary beat lies between 0.2 and 0.735 MHz, because the main beat of the farthest window
+(68 reference delays) must stay below 50 MHz. At 0.2% to 0.7% of the sample rate a full-rate FIR
+cannot balance I and Q, so the Hilbert filter is multirate. It decimates by 16, forms I and Q with
+a 31-tap Hilbert FIR at 6.25 MS/s, and interpolates both back to 100 MS/s through identical paths.
+I and Q must agree in gain within 0.5% over the band. A pipelined CORDIC turns I and Q into a
+16-bit phase every cycle. The phase is unwrapped into a 32-bit accumulator and the programmed
+sweep ramp is subtracted. What remains is the increment d, a 16-bit phase-noise increment per
+sample that equals the laser's phase change over one reference delay of 256 samples.
+
+Every increment is written into the phase history and broadcast to every lane. The history
+returns the increments delayed by exactly N0 x 256 samples, where N0 (1 to 64) is the first
+window's range in reference delays. Lane 0 takes that stream as its chain input. Each lane delays
+its chain input by exactly 256 samples in its own two-port memory and hands it to the next lane,
+so lane k works on the window at range N = N0 + k.
+
+Each lane keeps its window's concatenated estimate E, the sum of the increments over the window's
+range. It adds a residual phase for the window's fractional range and the phase of its own
+down-conversion NCO, and rotates the main sample back by the sum. The residual is the fraction
+times the lane's chain input, because the missing part of the range lies inside that increment.
+The rotated samples pass a fourth-order CIC decimator by 32 and an eight-tap complex deskew
+filter that also corrects the CIC's droop. Each lane emits one complex 16-bit sample every 32
+cycles.
+
+The main channel is delayed by the latency of the auxiliary path before it is broadcast, so each
+lane rotates sample t by the phase that belongs to sample t. The output buffer turns the
+time-interleaved lane samples into lane-major frames, and the framer sends them on an 8-bit
+source-synchronous bus.
+
+A rising edge of ``sweep_start`` begins a sweep. The FIFO is flushed, the per-sweep registers
+take their new values and the whole datapath starts from a cleared state. Every memory word
+written before the sweep reads as zero, so each sweep is a deterministic function of its own ADC
+words.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 12 16
+
+   * - Unit
+     - Function
+     - Clock
+     - Cells (plan estimate)
+   * - ``adc_capture``
+     - pad registers, sweep start synchroniser, FIFO flush, FIFO write word
+     - clk_adc
+     - 600
+   * - ``sample_fifo``
+     - 16 x 30-bit asynchronous FIFO in flip-flops, Gray pointers, read start and error flags
+     - both
+     - 900
+   * - ``sweep_ctrl``
+     - sweep states, datapath clear, per-sweep latch, sweep count
+     - clk_core
+     - not estimated
+   * - ``hilbert_iq``
+     - multirate Hilbert filter, auxiliary sample to 16-bit I and Q
+     - clk_core
+     - 2,500
+   * - ``cordic_phase``
+     - 16-stage vectoring CORDIC, 16-bit phase
+     - clk_core
+     - 3,000
+   * - ``phase_unwrap``
+     - wrap select, 32-bit accumulator, ramp removal
+     - clk_core
+     - 700
+   * - ``main_align``
+     - main-channel delay in the fifth two-port memory, broadcast
+     - clk_core
+     - 900
+   * - ``phase_history``
+     - bank control for four 1024x64 macros, tap at N0
+     - clk_core
+     - 1,000
+   * - ``window_lane`` x 3
+     - estimate, residual, NCO, rotation, CIC decimator, deskew
+     - clk_core
+     - 5,000 each
+   * - ``frame_buffer``, ``out_framer``
+     - 512x32 corner turn, framing, output bus
+     - clk_core
+     - 900
+   * - ``spi_regs``
+     - oversampled SPI slave and register file
+     - clk_core
+     - 800
+   * - ``jtag_tap``
+     - IEEE 1149.1 TAP, IDCODE, boundary-scan register, TCK side of the MBIST handshake
+     - clk_tck
+     - 800
+   * - ``mbist``
+     - March C- engine on every macro's BIST port
+     - clk_core
+     - 1,300
+   * - Total, three lanes
+     -
+     -
+     - 28,400
+
+The cells column holds the plan's estimates. The first synthesis replaces them with its counts,
+which its record in ``runs/`` gives. SRAMs, clock gates, clock muxes and synchronisers sit behind
+wrappers (``sram_1p_1024x64``, ``sram_1p_512x32``, ``sram_2p_256x32``, ``clock_gate``,
+``clock_mux``, ``sync_2ff``, ``reset_sync``).
+
+``LANES`` is a parameter (3 to 5) and is set to 3. The main-channel delay holds about 300
+samples of 14 bits and takes a fifth two-port 256x32, so three lanes keep the chip at nine
+macros. The cell count of the first synthesis confirms the value.
+
+
+Numerics
+========
+
+The reference model and the RTL agree on every bit. In the equations below, t is the sample
+index in the sweep (t = 0 is the first FIFO word read), a[t] is the auxiliary sample and m[t] the
+main sample (14-bit signed). ``x >>> k`` is an arithmetic shift right (floor), ``wrapN(x)``
+reduces x to N-bit two's complement, ``sext`` extends the sign, and ``sat16s(x)`` clamps to
+[-32767, 32767]. Every state is zero at t = 0, and every value at a negative index is 0. The RTL
+adds a fixed latency to each unit, which the equations leave out.
+
+Hilbert filter
+--------------
+
+The CIC decimator has order 3, R = 16 and 26-bit wrapping integrators and combs::
+
+    i1[t] = i1[t-1] + a[t]
+    i2[t] = i2[t-1] + i1[t]
+    i3[t] = i3[t-1] + i2[t]
+
+    at t = 16n + 15 (n = 0, 1, ...):
+    v[n]  = i3[t]
+    c1[n] = v[n]  - v[n-1]
+    c2[n] = c1[n] - c1[n-1]
+    c3[n] = c2[n] - c2[n-1]
+    y[n]  = c3[n] >>> 10                  (16-bit signed)
+
+The Hilbert FIR runs at the decimated rate with 31 antisymmetric taps h[k] = -h[30-k], h[15] = 0,
+in signed Q1.15. The reference model defines the coefficients, and the RTL includes them from
+``rtl/hilbert_coefficients.svh``, which is generated from the model::
+
+    Q[n] = clamp( (sum over k = 0..30 of h[k] * y[n-k]) >>> 15, -32768, 32767 )
+    I[n] = y[n-15]
+
+One multiplier forms the 15 products ``h[k] * (y[n-k] - y[n-30+k])`` (k = 0 to 14) in the 16
+cycles between decimated samples.
+
+I and Q each pass an identical CIC interpolator of order 3, R = 16, with 28-bit wrapping combs
+and integrators. X stands for I or Q::
+
+    g1[n] = X[n]  - X[n-1]
+    g2[n] = g1[n] - g1[n-1]
+    g3[n] = g2[n] - g2[n-1]
+
+    s[t]  = g3[n]  if t = 16n + 15, else 0
+    j1[t] = j1[t-1] + s[t]
+    j2[t] = j2[t-1] + j1[t]
+    j3[t] = j3[t-1] + j2[t]
+    IQ[t] = wrap16(j3[t] >>> 8)           (removes the gain of 256)
+
+This gives I_full[t] and Q_full[t] at every t. The decimated sample n enters the interpolator at
+the same index t = 16n + 15. The group delay from a[] to I_full and Q_full is G = 285 samples,
+and I_full[t] and Q_full[t] depend on a[t-570] to a[t] at most.
+
+CORDIC phase
+------------
+
+The vectoring CORDIC has 16 stages, with x and y 20-bit signed and z 16-bit wrapping::
+
+    x0 = sext(I_full) << 2
+    y0 = sext(Q_full) << 2
+    if x0 < 0:  x = -x0, y = -y0, z = 0x8000
+    else:       x =  x0, y =  y0, z = 0
+
+    for i = 0..15:
+      if y >= 0:  x' = x + (y >>> i), y' = y - (x >>> i), z' = z + ATAN[i]
+      else:       x' = x - (y >>> i), y' = y + (x >>> i), z' = z - ATAN[i]
+
+    p[t] = z after i = 15
+
+``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))``, which gives 8192, 4836, 2555, 1297, 651, 326,
+163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The model computes and checks the table.
+
+Unwrap and ramp removal
+-----------------------
+
+The phase is unwrapped into 32 bits, with U[-1] = 0 and p[-1] = 0::
+
+    U[t] = wrap32(U[t-1] + sext(wrap16(p[t] - p[t-1])))
+
+RATE is the RAMP_RATE register (signed Q16.16 phase LSB per sample), latched per sweep. The ramp
+accumulator R has 48 bits (32 integer and 16 fraction). T_SETTLE is 640::
+
+    t <  T_SETTLE:  d[t] = 0
+    t =  T_SETTLE:  R = U[t] << 16,  d[t] = 0
+    t >  T_SETTLE:  R = wrap48(R + sext48(RATE)),  d[t] = wrap16(U[t] - (R >>> 16))
+
+The offset is loaded at T_SETTLE and not at t = 0 because the Hilbert path reaches 570 samples
+back. From T_SETTLE on, every phase in use rests on samples of the sweep alone. The ramp's
+rounding error is at most 2^-17 LSB per sample, so its drift stays below one LSB for sweeps up to
+131,072 samples (1.31 ms).
+
+Main-channel alignment
+----------------------
+
+::
+
+    main_al[t] = m[t - G]        (0 for t < G)
+
+The samples are held in the fifth two-port 256x32, two 14-bit samples per word. The packing
+inside the word is not visible at any port. The delay in cycles is G plus the latency of
+``hilbert_iq``, ``cordic_phase`` and ``phase_unwrap``, which each unit exports as ``LATENCY``.
+``pnc_core`` computes ``main_align``'s delay from them, and it must stay below 512, the memory's
+depth in samples.
+
+Phase history
+-------------
+
+::
+
+    chain0[t] = d[t - 256 N0]    (0 for t < 256 N0)
+
+N0 is the latched N0 register (1 to 64). The history is circular over 16,384 increments, four to a
+word.
+
+Window lanes
+------------
+
+Lane k (k = 0 to LANES - 1) works at N = N0 + k. Its inputs at index t are d[t], its chain input
+chain_in[t] (lane 0 from the history, lane k from lane k - 1) and main_al[t].
+
+The lane memory word at address t mod 256 is {chain_in[t], E[t]}. The old word, from t - 256,
+reads as zero for t < 256::
+
+    chain_out[t] = chain_in[t - 256]                 (chain input of lane k + 1)
+    E[t]         = wrap16(E[t-256] + d[t] - chain_in[t])
+
+The chain input is unwrapped into 24 bits before the fraction multiply, with u[-1] = 0 and
+chain_in[-1] = 0. FRAC is a 16-bit unsigned register (fraction FRAC/65536), and the product is
+signed 40-bit::
+
+    u[t]   = wrap24(u[t-1] + sext(wrap16(chain_in[t] - chain_in[t-1])))
+    res[t] = wrap16((u[t] * FRAC) >>> 16)
+
+The NCO and the rotation angle, with FREQ_k latched per sweep::
+
+    nu[t]    = wrap32(t * FREQ_k)
+    nco16[t] = nu[t][31:16]
+    theta[t] = wrap16(E[t] + res[t] + nco16[t])
+    phi[t]   = wrap16(-theta[t])                     (unsigned 0..65535)
+
+The rotation is a 14-stage CORDIC in rotation mode on the real main sample, with x and y 18-bit
+signed wrapping and z 16-bit signed::
+
+    x0 = sext(main_al[t]) << 2
+    q  = phi[15:14]
+    q = 0: (x, y) = (x0, 0)      q = 1: (x, y) = (0, x0)
+    q = 2: (x, y) = (-x0, 0)     q = 3: (x, y) = (0, -x0)
+    z  = phi[13:0]
+
+    for i = 0..13:
+      if z >= 0:  x' = x - (y >>> i), y' = y + (x >>> i), z' = z - ATAN[i]
+      else:       x' = x + (y >>> i), y' = y - (x >>> i), z' = z + ATAN[i]
+
+    rI[t] = x, rQ[t] = y after i = 13
+
+The CIC decimator has order 4, R = 32, and 38-bit wrapping integrators and combs on rI and rQ. At
+t = 32m + 31 the four combs run and ``w[m] = comb4 >>> 20`` (18-bit signed), for I and Q alike.
+
+The deskew filter has eight complex taps (hI_j, hQ_j) in signed Q2.14, with full-precision 40-bit
+accumulators and w[m-j] = 0 for m - j < 0::
+
+    accI  = sum over j = 0..7 of (hI_j * wI[m-j] - hQ_j * wQ[m-j])
+    accQ  = sum over j = 0..7 of (hI_j * wQ[m-j] + hQ_j * wI[m-j])
+    yI[m] = sat16s(accI >>> 15)
+    yQ[m] = sat16s(accQ >>> 15)
+
+One multiplier forms the 32 products of an output in the 32 cycles between outputs. The lane's
+output y_k[m] = (yI[m], yQ[m]) leaves at t = 32m + 31. The taps are not latched per sweep, and a
+write takes effect from the next output whose computation starts after the write. The plan
+estimates the CIC's rejection of the neighbouring windows that fold into the band at about
+70 dB. The model checks report the figure.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 36 14 20
+
+   * - Index
+     - Instance
+     - Macro
+     - Read time, slow corner
+     - Use
+   * - 0 to 3
+     - history bank 0 to 3
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 7.3 ns
+     - four increments a word
+   * - 4 to 6
+     - lane 0 to 2
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 5.3 ns
+     - chain input and estimate
+   * - 7
+     - main delay
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 5.3 ns
+     - two main samples a word
+   * - 8
+     - output buffer
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 6.4 ns
+     - two halves of 256 words
+
+The index is the macro's bit in the MBIST mask and fail flags. In general, lane k has index 4 + k,
+the main delay 4 + LANES and the output buffer 5 + LANES. The read times come from the kit's
+Liberty for the macros, an abstract timing model, so they and every margin built on them are
+estimates.
+
+Every read port feeds a register placed at its pins, with no logic between. MBIST compares in the
+cycle after that register. A_DLY is tied to 1, and each BIST clock pin is tied to the macro's
+clock net, because the Liberty times the outputs from the functional clock only. The macros
+forbid any access in the cycle before and the cycle after a BIST enable changes, so the wrappers
+hold the functional enables low over those cycles. An assertion in each wrapper checks it in
+simulation.
+
+History schedule
+----------------
+
+The history works in groups of four cycles. At phase 0 of group g it writes the word that holds
+the four increments of group g - 1. At phase 2 it reads the word for group g - 64 x N0, and its
+four increments leave one per cycle after a fixed latency. At N0 = 64 this is the word that phase
+0 of the next group overwrites, so the read must come first. A single port never sees two
+requests. Output increments for t < 256 x N0 are forced to zero.
+
+Lane memories
+-------------
+
+Port A writes {chain_in[t], E[t]} at address t mod 256. Port B reads address (t + 3) mod 256,
+three addresses ahead, which covers the macro's registered read and the register at its pins.
+The two ports never address the same word in one cycle. The old word reads as zero for t < 256.
+
+Main delay
+----------
+
+The main delay writes one word every two cycles on port A and reads one word every two cycles on
+port B, so it holds 512 samples. Its output reads as zero for t < G.
+
+Output buffer
+-------------
+
+Each lane gives S = floor(256 / LANES) samples to a frame (85 for three lanes). A word holds one
+sample {I[15:0], Q[15:0]}. Half h occupies addresses h x 256 to h x 256 + 255, and sample j of
+lane k sits at h x 256 + k x S + j. Lane 0 opens the next index j with each of its outputs, and
+every other lane writes its output of the same m into the index that lane 0 opened last. When
+every lane has written sample S - 1, the half is complete. The framer then sends it, and filling
+moves to the other half.
+
+The single port is shared in fixed slots of the core cycle counter. The framer reads when
+(cycle mod 4) = 0. Lane k writes its pending sample when (cycle mod 32) = 4k + 1 and fills a hole
+(below) when (cycle mod 32) = 4k + 2. The slots never meet for up to five lanes, and each lane's
+slots come before its next output.
+
+A sweep start does not reset the buffer, so frames fill across it and the header marks where the
+new sweep begins (*Nokoue-PNC interface*, Output frame). A sweep start clears the lanes in the
+same cycle, which can stop a lane's last output after lane 0 has already opened its index. When
+lane 0 opens the next index before lane k has written the current one, lane k's sample there is
+written as the invalid code (a hole). The new sweep begins at the index that lane 0 opens with
+its first output of the sweep. A sample that is not valid is written as the invalid code
+I = Q = 0x8000 (word 0x80008000). A BIST start or a core reset aborts the frame in transmission
+and empties the buffer, and filling starts again at j = 0 of half 0.
+
+
+Sweeps
+======
+
+Sweep start
+-----------
+
+``sweep_start`` is synchronised in the ADC domain, and its rising edge starts the sweep on
+``adc_clk`` edges as follows. Edge e0 is the first rising edge of ``adc_clk`` at which
+``sweep_start`` is sampled high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - e0
+     - first synchroniser stage becomes 1
+   * - e1
+     - second stage becomes 1
+   * - e2
+     - flush becomes 1, and ``sweep_toggle`` changes (it crosses to the core through ``sync_2ff``)
+   * - e4
+     - flush returns to 0 after two cycles
+   * - e6
+     - the write side leaves reset, and the pad registers capture sample t = 0
+   * - e7
+     - sample t = 0 is written into the FIFO
+
+Sample t = 0 is therefore the ADC word present at the pins at the rising edge e6. Flush resets
+both FIFO sides asynchronously through their reset synchronisers (write side ``adc_rst_n`` and
+not flush, read side ``core_rst_n`` and not flush), and the pointers are never jumped. The flush
+clears the read side's ``ready`` before the toggle reaches ``sweep_ctrl``, so a new sweep never
+sees the old sweep's ``ready``.
+
+``sweep_ctrl`` has three states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - Behaviour
+   * - IDLE
+     - After core reset and after BIST. A change of the synchronised ``sweep_toggle`` moves to
+       REFILL.
+   * - REFILL
+     - Waits for the FIFO's ``ready``, then moves to RUN. A new toggle restarts REFILL.
+   * - RUN
+     - The first cycle reads word t = 0, asserts ``sample_start`` with it, latches the per-sweep
+       registers (``sweep_latch``) and increments ``sweep_count``. A new toggle moves to REFILL.
+
+``clear`` is 1 in every state but RUN and clears every filter, accumulator, pipeline register and
+counter of the datapath synchronously. While MBIST is busy the state is forced to IDLE.
+``sweep_ctrl`` keeps following the toggle during BIST, so a toggle that arrives then does not
+start a sweep after BIST ends.
+
+Per-sweep registers and the N0 step
+-----------------------------------
+
+N0, FRAC, RAMP_RATE and FREQ_k take effect at sample t = 0 of the next sweep. You step the first
+window between sweeps by writing N0 and then raising ``sweep_start``. Lane k then covers range
+N0 + k. The history's old content reads as zero, so the lanes fill from the new N0 and the first
+valid output of each lane moves by eight outputs per step of N0 (see Validity). With three lanes,
+steps of three (N0 = 1, 4, ..., 64) cover ranges 1 to 66 in 22 sweeps.
+
+FIFO start and errors
+---------------------
+
+The FIFO has 16 words of 30 bits and two flop synchronisers each way on its 5-bit Gray pointers.
+The write side writes every ADC cycle while it is out of reset. When the FIFO is full the word is
+dropped and the sticky ``overflow`` flag is set. It crosses to the core through ``sync_2ff``.
+After its reset the read side waits until the synchronised fill level reaches 6 (half full less
+the two-cycle synchroniser lag) and reports ``ready``. From the first RUN cycle it reads one word
+every core cycle. When it finds the FIFO empty it does not advance, delivers the previous word
+again and sets the sticky ``underflow`` flag. The FIFO reset clears both flags.
+
+``sweep_bad`` is set when RUN sees the synchronised overflow or underflow and is cleared on entry
+to REFILL. Every lane sample written while it is set is invalid, so the rest of the sweep's frames
+carry the invalid code. The next sweep start recentres the FIFO.
+
+The ADC clock shares the core clock's board reference, so the FIFO absorbs only phase and drift.
+The level settles near 8 words, which leaves about 7 words of drift either way. With the ADC
+clock 20 ppm off, a sweep can last about 350,000 samples before an error.
+
+Validity
+--------
+
+Output m of lane k is valid when all of the following hold:
+
+* m >= M_FIRST(k) = 30 + 8 x (N0 + k)
+* ``sweep_bad`` was 0 when the sample was written
+* the sample belongs to the current sweep
+
+The rule follows from the full dependency of an output. Increments are zero before
+T_SETTLE. The residual at t needs d[t - 256 N]. The CIC spans 125 samples (it reaches 124 back),
+and the deskew filter reaches 7 x 32 = 224 samples further. Output m, formed at t = 32m + 31, is
+therefore clean when::
+
+    32m + 31 - 348 >= T_SETTLE + 256 N
+    m >= 29.9 + 8 N,  so m >= 30 + 8 N
+
+Invalid samples are sent as the invalid code. Valid samples are saturated to +-32767, so the code
+never appears in a valid sample.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 48
+
+   * - SDC clock
+     - Port
+     - Period
+     - Reaches
+   * - clk_core
+     - ``clk_core``
+     - 10 ns, 40 ns in shift
+     - all core logic, SRAMs, MBIST, SPI oversampling, output bus
+   * - clk_adc
+     - ``adc_clk``
+     - 10 ns, asynchronous
+     - ``adc_capture``, FIFO write side
+   * - clk_tck
+     - ``jtag_tck``
+     - 40 ns, asynchronous
+     - ``jtag_tap``, boundary-scan register, TCK side of the MBIST handshake
+   * - clk_out
+     - ``out_clk``
+     - generated from clk_core, divide by 1
+     - forwarded clock of the output bus
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 46 20
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocking
+     - Timed at
+   * - func
+     - 0
+     - 0
+     - functional
+     - 10 ns, TCK 40 ns
+   * - shift
+     - 1
+     - 1
+     - every scanned flop on clk_core through the test clock mux
+     - 40 ns
+   * - capture
+     - 1
+     - 0
+     - as shift, launch-off-capture at speed
+     - 10 ns
+   * - mbist
+     - 0
+     - 0
+     - functional, BIST ports selected
+     - 10 ns
+
+In func and mbist the ADC sinks are clocked from ``adc_clk`` through their own short tree, and
+their insertion must let the ADC capture meet the pin window at both corners. In shift and
+capture the ``clock_mux`` at the root of that tree (select = ``test_mode``) gives them clk_core
+from a point on the trunk, and their insertion from the ``clk_core`` pad must lie within the core
+leaves' skew target. The measured insertion of the ADC sinks in each mode will be entered here
+from the clock tree run.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - Reset
+     - Clears
+     - Minimum low time
+     - Release
+   * - ``rst_n``
+     - core (``core_rst_n``), ADC domain (``adc_rst_n``), TCK side of the MBIST handshake
+       (``tck_core_rst_n``)
+     - 100 ns
+     - asynchronous assertion, release through ``reset_sync`` two edges of each domain's own
+       clock after ``rst_n`` rises
+   * - ``jtag_trst_n``
+     - TAP controller, IR (to IDCODE), TAP data registers (BSR update stage to 0, EXTEST off)
+     - 40 ns
+     - asynchronous
+   * - flush
+     - both sides of the FIFO
+     - two ADC cycles, internal
+     - as ``rst_n``, two edges of each side's clock after flush falls
+
+Every flop behind ``rst_n`` clears asynchronously when it falls. The 100 ns cover ten cycles of
+clk_core and clk_adc and two and a half of TCK, so the TCK side of the handshake is held over two
+of its own edges. Both ends of every toggle crossing are reset by the same pin, so no crossing
+sees a false toggle after release. The clocks must run for the release. In ``test_mode`` every
+``reset_sync`` is bypassed, and the tester drives the resets directly from ``rst_n``.
+
+``rst_n`` alone stops the sweep and clears the FIFO, the frame buffer and framer (a frame in
+flight is cut off and ``out_valid`` falls), every SPI register and the MBIST engine (a run is
+aborted and reads not done, pass 0, fail 0). It leaves the TAP, its IR and the BSR as they are,
+so an EXTEST in force stays in force. After the release the chip stays idle until the next rising
+edge of ``sweep_start``. If ``sweep_start`` is already high when the ADC domain leaves reset, that
+is seen as a rising edge and a sweep starts. The three domains leave reset at different times,
+and a request that reaches a domain still in reset is ignored as follows.
+
+``jtag_trst_n`` alone resets the TAP only. A BIST run in progress continues, and the core keeps
+running. With ``jtag_trst_n`` undriven at power-up the TAP also reaches Test-Logic-Reset after
+five TCK cycles with TMS high.
+
+No port accepts a transfer while the logic behind it is in reset. SPI transfers are ignored and
+``spi_miso`` is 0 during core reset. MBIST_CTRL updates are ignored while ``tck_core_rst_n`` is
+low, and MBIST_STATUS reports it. ADC words are not written while ``adc_rst_n`` is low, and the
+output bus is idle.
+
+
+Memory BIST
+===========
+
+The engine runs March C- on every macro selected in the mask, all in parallel with one address
+counter from 0 to 1023. A macro sees only the addresses below its size. The elements are::
+
+    up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
+
+Here 0 is the background and 1 its complement. The run uses two backgrounds, all zeros first,
+then 0x5555...55 at even addresses and 0xAAAA...AA at odd ones. Two-port macros are written on
+port A and read on port B. Each macro has a sticky fail flag, and pass means done with no fail
+flag set in the mask. A run takes 2 x 10 x 1,024 = 20,480 access cycles plus the enable sequence
+and the handshake. The tester's procedure is in *Nokoue-PNC integration notes*.
+
+The enable sequence is fixed. ``bist_select`` rises, each macro's BIST_EN follows one cycle
+later, and the first BIST access comes two cycles after ``bist_select`` rose. After the last
+access two idle cycles pass before ``bist_select`` falls. Functional access is blocked in the
+cycle before and the cycle after each BIST_EN change.
+
+A start comes from the TAP (MBIST_CTRL Update-DR with the start bit set). The TCK side stores the
+mask and changes ``bist_request_toggle``. The core synchronises the toggle, captures the mask when
+it sees the change and starts the engine. Busy, done, pass and the fail flags are core registers.
+Done and busy cross to TCK through ``sync_2ff``, and pass and fail are sampled in TCK once the
+synchronised done is 1. A start while busy is ignored. While BIST is busy the core is IDLE, no
+frames are sent and sweep starts are ignored. A run leaves March patterns in the lane memories,
+so the datapath stays idle after BIST until the next sweep start.
+
+
+Scan
+====
+
+Every flop of the core and ADC domains is a muxed scan flop on one of eight chains whose lengths
+differ by at most one flop. Each chain is stitched in placement order. A lockup latch is inserted
+wherever a chain moves between the core tree and the ADC tree. The TCK domain, which holds the
+TAP and the BSR, is never scanned. The chain lengths will be entered from the scan insertion run.
+
+Scan inputs 0 to 7 share ``adc_main_data[7:0]`` after the input pads, and scan outputs 0 to 7
+drive ``out_data[7:0]`` through a mux in the top level when ``test_mode`` is 1. ``pnc_core`` has
+``scan_in[7:0]`` (unused in the RTL) and ``scan_out[7:0]`` (0 in the RTL), and the flow stitches
+the chains. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable (SCE)
+on ``scan_en``. They gate the decimated-rate registers of the Hilbert filter and of the lanes'
+combs and deskew filters.
+
+Shift runs at 25 MHz on ``clk_core``, and capture is launch-off-capture at 10 ns, so the capture
+cycle screens delay faults at the full clock.
+
+
+Floorplan and clocking
+======================
+
+Pad ring and die
+----------------
+
+Each side has 20 pad slots for 56 signal and 24 supply pads in all (*Nokoue-PNC interface*, Pad
+ring). The IHP pads are 80 um wide and 180 um deep, and the corners 180 um square. Each pad has a
+70 um bond pad outside it, and the seal ring with its spacing takes another 70 um, so the pad
+row's outer edge sits 140 um inside the die edge. The core clock pad is the north slot next to
+the north-east corner, kept from the previous interrogator so its board is reused. Input pads are
+``sg13g2_IOPadIn`` and output pads ``sg13g2_IOPadOut16mA``.
+
+The die is set by the core and not by the pads. Twenty pads need 1,600 um of a side, against
+about 2,160 um between the corners of a 2.8 mm die. The die side is::
+
+    die = core + 2 x (70 + 70 + 180 + g)     um
+
+with g the room for the core ring and its clearance. With g about 40 um and the planned core of
+about 2.07 mm, the die is about 2.8 mm. The die carries the seal ring and fill.
+
+Core side
+---------
+
+The core is square and its side follows from 54% utilization. Utilization counts standard-cell
+area (fill, decap and tap cells excluded) plus macro area over core area::
+
+    A_macro = 4 x 263,946.1 + 4 x 96,266.6 + 79,719.9 = 1,520,571 um2
+    side    = sqrt((A_macro + A_logic) / 0.54)
+
+The macro areas come from the LEF sizes 784.48 x 336.46 um (1024x64), 702.83 x 136.97 um
+(2P 256x32) and 416.64 x 191.34 um (512x32). A_logic is the standard-cell area of the synthesized
+netlist, and the floorplan script takes it from synthesis. With the planned 0.8 mm2 the side is
+about 2.07 mm.
+
+Bands
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Region
+     - Contents
+   * - North band, 785 um deep
+     - The four history banks stand in pairs with their pins facing each other across two
+       channels that hold the bank registers. A column at the north-east corner stays free for
+       the clock entry and the north pads.
+   * - South band, 705 um deep
+     - The four two-port macros stand with their pins facing east into their own logic strips.
+       The main delay is at the west end next to the FIFO, and lanes 0 to 2 follow toward the
+       east. The lane chain crosses above each macro's top end, and the auxiliary pads enter
+       through the strips.
+   * - Middle band
+     - ADC capture and FIFO at the west, then the Hilbert filter, CORDIC, unwrap, main alignment
+       and history control toward the centre. SPI, TAP and MBIST sit under the north-east column.
+       The output buffer and framer are at the east edge beside the output pads.
+
+The middle band takes up any change of the side (583 um at a 2.073 mm side). Signals route on
+Metal1 to Metal5, and over the macros only on Metal5. The floorplan, pin, macro placement and
+grid scripts find cells and macros by query.
+
+Power grid
+----------
+
+The grid is a core ring with straps on TopMetal1 (vertical) and TopMetal2 (horizontal), and
+Metal1 rails. A standing macro's Metal4 supply stripes (VDD!, VDDARRAY! and VSS!) run
+horizontally, parallel to Metal5, so the TopMetal1 straps join them with a via stack at each
+crossing, and Metal5 serves only as landing pads. About half the Metal5 tracks over a standing
+macro are budgeted as lost, and signals cross the macros only through the channels or around
+their ends. The six core VDD and six core VSS pads feed the ring from every side.
+
+The static IR drop may be 2% per rail at 1.25 times the power of the workload (a full-range sweep
+with all lanes active). At the workload's own power this is 1.6%. The grid shares it out as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the path
+     - Share at the workload's power
+   * - pads, core ring and TopMetal1/TopMetal2 straps, down to the via stacks
+     - 1.0%
+   * - via stacks, Metal1 rails and the macros' landing pads
+     - 0.6%
+
+The strap pitch is chosen so that the rails keep their share between two straps.
+
+Clock tree
+----------
+
+A buffered trunk with a non-default rule carries clk_core from the pad at the north-east corner
+to the core centre, and the tree is built from there. Every side, macros included, must be
+reached with at most 3.5 ns of insertion from the pad and at most 0.6 ns of skew, because the
+output bus's forwarded clock comes off the same tree. The ADC clock has its own short tree at the
+west, with the test clock mux at its root. TCK drives a small tree of its own.
+
+``out_clk`` is taken from a leaf near the east pads, the same leaf that clocks the output
+registers. Each output pad drives 5 pF, and its rise and fall delays differ by up to 0.3 ns, so
+the data path carries a deliberate delay of about 0.7 ns at the fast corner after the output
+registers. That keeps the output hold positive with 5% OCV and leaves about 2.9 ns of setup
+margin (a plan estimate until the placed timing). A script places the delay cells, because timing
+repair is unreliable where a clock is the data.
+
+Timing budgets
+--------------
+
+All budgets hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also checked at the
+fast corner. The core period is 10.0 ns with 0.3 ns of setup and 50 ps of hold uncertainty. The
+pin budgets are given in *Nokoue-PNC interface*, Timing at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Path
+     - Budget
+   * - history read to register
+     - 10.0 - 1.05 x 7.3 - 0.3 = 2.0 ns remain for the wire, the register's setup and the local
+       skew (estimate, from the SRAM Liberty)
+   * - unwrap loop
+     - one 32-bit add and a wrap select in one cycle, which no pipelining can remove
+   * - lane segment
+     - exactly 256 cycles, held by the lane memory and its read-ahead
+   * - ADC inputs
+     - captured on the short ADC tree. For hold, its insertion stays below the data pad's delay
+       plus the window's early edge. Setup has the rest of the period after the late edge, less
+       the data pad's delay
+   * - output bus
+     - launched from the ``out_clk`` leaf, with the data lag of Clock tree for hold
+   * - JTAG
+     - 45% of the TCK period outside the chip on each side. TMS and TDI run from rising edge to
+       rising edge, and TDO from falling edge to falling edge, so the chip keeps 55% of the
+       period (22 ns) on each path
+   * - SPI MISO
+     - two synchroniser cycles, the shift register and the pad within the 45 ns of the pin budget
+   * - static IR drop
+     - 1.6% per rail at the workload's power, shared as in Power grid
