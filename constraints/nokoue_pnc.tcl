@@ -1,0 +1,136 @@
+# Nokoue-PNC constraints
+
+# The sourcing file sets mode to func, shift, capture, mbist or flow.
+# flow is the implementation view: functional clocking with scan_en left free,
+# so that shift paths also get hold repair.
+set test_clocking [expr {$mode eq "shift" || $mode eq "capture"}]
+
+# Clock periods
+set core_period [expr {$mode eq "shift" ? 40.0 : 10.0}]
+set adc_period 10.0
+set tck_period 40.0
+
+# Core clock
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# ADC data clock
+create_clock -name clk_adc -period $adc_period [get_ports adc_clk]
+
+# JTAG clock
+create_clock -name clk_tck -period $tck_period [get_ports jtag_tck]
+
+# Forwarded output clock
+create_generated_clock -name clk_out -source [get_ports clk_core] -divide_by 1 [get_ports out_clk]
+
+# Uncertainty on every clock
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation, 5% early and late on cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Mode pins
+# Each mode holds test_mode and scan_en at the values the mode is defined by.
+# The flow view leaves scan_en free so that scan shift paths are repaired too.
+switch $mode {
+    func {
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    mbist {
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    flow {
+        set_case_analysis 0 [get_ports test_mode]
+    }
+}
+
+# Board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+
+# Port groups
+set adc_inputs [get_ports {adc_main_data[*] adc_main_ovr adc_aux_data[*] adc_aux_ovr}]
+set output_bus [get_ports {out_data[*] out_frame out_valid}]
+set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
+set asynchronous_inputs [get_ports {rst_n sweep_start spi_sck spi_cs_n spi_mosi}]
+set tester_inputs [get_ports {rst_n sweep_start spi_sck spi_cs_n spi_mosi scan_en}]
+
+# ADC bus
+if {$test_clocking} {
+    # In test modes the ADC bus carries scan inputs, timed by the tester against clk_core
+    set budget [expr {$mode eq "shift" ? 0.25 : 0.30}]
+    set_input_delay -clock clk_core -max [expr {$budget * $core_period}] $adc_inputs
+    set_input_delay -clock clk_core -min 0.0 $adc_inputs
+} else {
+    set_input_delay -clock clk_adc -max 4.0 $adc_inputs
+    set_input_delay -clock clk_adc -min 0.8 $adc_inputs
+}
+
+# Output bus
+if {$test_clocking} {
+    # In test modes the output bus carries scan outputs, strobed by the tester
+    set budget [expr {$mode eq "shift" ? 0.25 : 0.30}]
+    set_output_delay -clock clk_core -max [expr {$budget * $core_period}] $output_bus
+    set_output_delay -clock clk_core -min 0.0 $output_bus
+} else {
+    set_output_delay -clock clk_out -max 5.0 $output_bus
+    set_output_delay -clock clk_out -min 0.0 $output_bus
+}
+
+# JTAG inputs, sampled on the rising edge of TCK
+set_input_delay -clock clk_tck -max [expr {0.45 * $tck_period}] $jtag_inputs
+set_input_delay -clock clk_tck -min 0.0 $jtag_inputs
+
+# JTAG output
+# TDO is launched on the falling edge and the host samples it on the next falling edge.
+set_output_delay -clock clk_tck -clock_fall -max [expr {0.45 * $tck_period}] [get_ports jtag_tdo]
+set_output_delay -clock clk_tck -clock_fall -min 0.0 [get_ports jtag_tdo]
+
+# SPI output
+set port_budget [expr {$mode eq "shift" ? 0.25 : 0.30}]
+set_output_delay -clock clk_core -max [expr {$port_budget * $core_period}] [get_ports spi_miso]
+set_output_delay -clock clk_core -min 0.0 [get_ports spi_miso]
+
+# Asynchronous inputs and tester inputs
+if {$test_clocking} {
+    # The tester drives reset, sweep start, SPI and scan enable against clk_core
+    set_input_delay -clock clk_core -max [expr {$port_budget * $core_period}] $tester_inputs
+    set_input_delay -clock clk_core -min 0.0 $tester_inputs
+} else {
+    # These pins are asynchronous and enter through synchronisers, so only a bound of one
+    # core period from the pin is kept, and no hold check.
+    set_max_delay 10.0 -ignore_clock_latency -from $asynchronous_inputs
+    set_false_path -hold -from $asynchronous_inputs
+}
+if {$mode eq "flow"} {
+    # Scan enable is free in the implementation view and timed like a tester input
+    set_input_delay -clock clk_core -max [expr {0.25 * $core_period}] [get_ports scan_en]
+    set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
+}
+
+# Clock-domain crossings
+# Every crossing between the core, ADC and TCK domains goes through a synchroniser or is a
+# Gray-coded FIFO pointer or word qualified by one, so it is bounded to one core period
+# from launch to capture and has no hold check.
+if {!$test_clocking} {
+    foreach {from to} {clk_adc clk_core clk_core clk_adc clk_tck clk_core clk_core clk_tck clk_adc clk_tck clk_tck clk_adc} {
+        set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+} else {
+    foreach {from to} {clk_tck clk_core clk_core clk_tck} {
+        set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
