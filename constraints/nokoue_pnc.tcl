@@ -3,6 +3,33 @@
 # The sourcing file sets mode to func, shift, capture, mbist or flow.
 # flow is the implementation view: functional clocking with scan_en left free,
 # so that shift paths also get hold repair.
+
+# Find ports, refusing a pattern that matches nothing
+proc required_ports {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set matched [get_ports -quiet $pattern]
+        if {[llength $matched] == 0} {
+            error "constraints: port pattern $pattern matches nothing"
+        }
+        lappend found {*}$matched
+    }
+    return $found
+}
+
+# Find leaf pins the same way
+proc required_pins {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set matched [get_pins -quiet $pattern]
+        if {[llength $matched] == 0} {
+            error "constraints: pin pattern $pattern matches nothing"
+        }
+        lappend found {*}$matched
+    }
+    return $found
+}
+
 set test_clocking [expr {$mode eq "shift" || $mode eq "capture"}]
 
 # Clock periods
@@ -11,16 +38,16 @@ set adc_period 10.0
 set tck_period 40.0
 
 # Core clock
-create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_core -period $core_period [required_ports clk_core]
 
 # ADC data clock
-create_clock -name clk_adc -period $adc_period [get_ports adc_clk]
+create_clock -name clk_adc -period $adc_period [required_ports adc_clk]
 
 # JTAG clock
-create_clock -name clk_tck -period $tck_period [get_ports jtag_tck]
+create_clock -name clk_tck -period $tck_period [required_ports jtag_tck]
 
 # Forwarded output clock
-create_generated_clock -name clk_out -source [get_ports clk_core] -divide_by 1 [get_ports out_clk]
+create_generated_clock -name clk_out -source [required_ports clk_core] -divide_by 1 [required_ports out_clk]
 
 # Uncertainty on every clock
 set_clock_uncertainty -setup 0.3 [all_clocks]
@@ -31,27 +58,29 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Mode pins
-# Each mode holds test_mode and scan_en at the values the mode is defined by.
+# Each mode holds test_mode and scan_en at the values the mode is defined by. The constants
+# are set on the input pads' core-side pins, because the timer does not carry a constant
+# from a port through the pad cell.
 # The flow view leaves scan_en free so that scan shift paths are repaired too.
 switch $mode {
     func {
-        set_case_analysis 0 [get_ports test_mode]
-        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [required_pins u_pad_test_mode/p2c]
+        set_case_analysis 0 [required_pins u_pad_scan_en/p2c]
     }
     mbist {
-        set_case_analysis 0 [get_ports test_mode]
-        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [required_pins u_pad_test_mode/p2c]
+        set_case_analysis 0 [required_pins u_pad_scan_en/p2c]
     }
     shift {
-        set_case_analysis 1 [get_ports test_mode]
-        set_case_analysis 1 [get_ports scan_en]
+        set_case_analysis 1 [required_pins u_pad_test_mode/p2c]
+        set_case_analysis 1 [required_pins u_pad_scan_en/p2c]
     }
     capture {
-        set_case_analysis 1 [get_ports test_mode]
-        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 1 [required_pins u_pad_test_mode/p2c]
+        set_case_analysis 0 [required_pins u_pad_scan_en/p2c]
     }
     flow {
-        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [required_pins u_pad_test_mode/p2c]
     }
 }
 
@@ -60,11 +89,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
 # Port groups
-set adc_inputs [get_ports {adc_main_data[*] adc_main_ovr adc_aux_data[*] adc_aux_ovr}]
-set output_bus [get_ports {out_data[*] out_frame out_valid}]
-set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
-set asynchronous_inputs [get_ports {rst_n sweep_start spi_sck spi_cs_n spi_mosi}]
-set tester_inputs [get_ports {rst_n sweep_start spi_sck spi_cs_n spi_mosi scan_en}]
+set adc_inputs [required_ports {adc_main_data[*] adc_main_ovr adc_aux_data[*] adc_aux_ovr}]
+set output_bus [required_ports {out_data[*] out_frame out_valid}]
+set jtag_inputs [required_ports {jtag_tms jtag_tdi}]
+set asynchronous_inputs [required_ports {rst_n sweep_start spi_sck spi_cs_n spi_mosi}]
+set tester_inputs [required_ports {rst_n sweep_start spi_sck spi_cs_n spi_mosi scan_en}]
 
 # ADC bus
 if {$test_clocking} {
@@ -94,13 +123,13 @@ set_input_delay -clock clk_tck -min 0.0 $jtag_inputs
 
 # JTAG output
 # TDO is launched on the falling edge and the host samples it on the next falling edge.
-set_output_delay -clock clk_tck -clock_fall -max [expr {0.45 * $tck_period}] [get_ports jtag_tdo]
-set_output_delay -clock clk_tck -clock_fall -min 0.0 [get_ports jtag_tdo]
+set_output_delay -clock clk_tck -clock_fall -max [expr {0.45 * $tck_period}] [required_ports jtag_tdo]
+set_output_delay -clock clk_tck -clock_fall -min 0.0 [required_ports jtag_tdo]
 
 # SPI output
 set port_budget [expr {$mode eq "shift" ? 0.25 : 0.30}]
-set_output_delay -clock clk_core -max [expr {$port_budget * $core_period}] [get_ports spi_miso]
-set_output_delay -clock clk_core -min 0.0 [get_ports spi_miso]
+set_output_delay -clock clk_core -max [expr {$port_budget * $core_period}] [required_ports spi_miso]
+set_output_delay -clock clk_core -min 0.0 [required_ports spi_miso]
 
 # Asynchronous inputs and tester inputs
 if {$test_clocking} {
@@ -115,9 +144,16 @@ if {$test_clocking} {
 }
 if {$mode eq "flow"} {
     # Scan enable is free in the implementation view and timed like a tester input
-    set_input_delay -clock clk_core -max [expr {0.25 * $core_period}] [get_ports scan_en]
-    set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
+    set_input_delay -clock clk_core -max [expr {0.25 * $core_period}] [required_ports scan_en]
+    set_input_delay -clock clk_core -min 0.0 [required_ports scan_en]
 }
+
+# Boundary scan onto the output bus
+# In EXTEST the TAP's update register drives the output pads through the EXTEST muxes and
+# stays static while the board is tested, so that path is bounded to one core period and not
+# timed against the forwarded clock.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_tck] -to [get_clocks clk_out]
+set_false_path -hold -from [get_clocks clk_tck] -to [get_clocks clk_out]
 
 # Clock-domain crossings
 # Every crossing between the core, ADC and TCK domains goes through a synchroniser or is a

@@ -120,14 +120,19 @@ Units
      -
      - 28,400
 
-The cells column holds the plan's estimates. The first synthesis replaces them with its counts,
-which its record in ``runs/`` gives. SRAMs, clock gates, clock muxes and synchronisers sit behind
+The cells column holds the plan's estimates. The first synthesis of the whole chip counted
+84,792 logic cells without buffers and ties: about 18,270 for each lane and 29,970 shared
+(``runs/cell_counts.csv``, made by ``scripts/count_cells.py``). The lanes and the Hilbert filter
+came out three to four times their estimates, mainly in 36 to 40-bit CIC and deskew datapaths,
+the CORDIC pipelines and the synchronous clear of every datapath register. SRAMs, clock gates, clock muxes and synchronisers sit behind
 wrappers (``sram_1p_1024x64``, ``sram_1p_512x32``, ``sram_2p_256x32``, ``clock_gate``,
 ``clock_mux``, ``sync_2ff``, ``reset_sync``).
 
 ``LANES`` is a parameter (3 to 5) and is set to 3. The main-channel delay holds about 300
 samples of 14 bits and takes a fifth two-port 256x32, so three lanes keep the chip at nine
-macros. The cell count of the first synthesis confirms the value.
+macros. The first count confirms the value: three lanes give 84,800 cells, four 103,100 and five
+121,300, so three lanes come nearest to the planned 33,000. The count lies within the sign-off
+ceiling of 66,000 cells times 1.5 for a synthesized netlist.
 
 
 Numerics
@@ -156,15 +161,21 @@ The CIC decimator has order 3, R = 16 and 26-bit wrapping integrators and combs:
     c3[n] = c2[n] - c2[n-1]
     y[n]  = c3[n] >>> 10                  (16-bit signed)
 
-The Hilbert FIR runs at the decimated rate with 31 antisymmetric taps h[k] = -h[30-k], h[15] = 0,
-in signed Q1.15. The reference model defines the coefficients, and the RTL includes them from
-``rtl/hilbert_coefficients.svh``, which is generated from the model::
+Q comes from a 31-tap antisymmetric Hilbert FIR (h[k] = -h[30-k], h[15] = 0) and I from a
+matched 31-tap symmetric FIR (g[k] = g[30-k]) with the same group delay of 15 decimated samples.
+A pure delay for I cannot track the ripple of a 31-tap Hilbert filter this close to zero
+frequency (the balance stays near 0.86%), so both filters are designed together and I follows
+the magnitude of Q over the band. Both run at the decimated rate in signed Q1.15. The reference
+model defines the coefficients, and the RTL includes them from ``rtl/hilbert_coefficients.svh``,
+which is generated from the model::
 
     Q[n] = clamp( (sum over k = 0..30 of h[k] * y[n-k]) >>> 15, -32768, 32767 )
-    I[n] = y[n-15]
+    I[n] = clamp( (sum over k = 0..30 of g[k] * y[n-k]) >>> 15, -32768, 32767 )
 
-One multiplier forms the 15 products ``h[k] * (y[n-k] - y[n-30+k])`` (k = 0 to 14) in the 16
-cycles between decimated samples.
+Two multipliers form the 15 products ``h[k] * (y[n-k] - y[n-30+k])`` (k = 0 to 14) and the 16
+products ``g[k] * (y[n-k] + y[n-30+k])`` (k = 0 to 14) and ``g[15] * y[n-15]`` in the 16 cycles
+between decimated samples. The model's checks give an I and Q gain balance of 0.07% at both band
+edges (``python3 model/checks.py``), against the 0.5% the plan requires.
 
 I and Q each pass an identical CIC interpolator of order 3, R = 16, with 28-bit wrapping combs
 and integrators. X stands for I or Q::

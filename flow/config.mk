@@ -53,6 +53,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62

@@ -1,0 +1,64 @@
+# Nokoue-PNC build
+
+SHELL := /bin/bash
+NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
+RESULTS := build/flow/results/ihp-sg13g2/nokoue_pnc/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(NUM_CORES)
+STAGE := scripts/run_stage.sh
+SIGNOFF_CONFIG := signoff/nokoue_pnc.toml
+
+.PHONY: all cases model-check bench-design synth floorplan global-place place check-floorplan \
+	early ci clean
+
+all: place
+
+# Reference model and test cases
+cases:
+	python3 model/make_cases.py
+
+model-check:
+	python3 model/checks.py
+	python3 model/selftest.py
+
+# Sign-off groups that need only the sources
+bench-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Synthesis
+synth:
+	$(STAGE) synth rtl flow constraints -- \
+		sh -c '$(ORFS) clean_synth && $(ORFS) synth'
+
+# Floorplan, pads, macros and power grid
+floorplan: synth
+	$(STAGE) floorplan build/stamps/synth.sha flow constraints -- \
+		sh -c '$(ORFS) clean_floorplan && $(ORFS) do-floorplan'
+
+# Global placement only
+global-place: floorplan
+	$(STAGE) global_place build/stamps/floorplan.sha flow -- \
+		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and detailed placement
+place: global-place
+	$(STAGE) place build/stamps/global_place.sha flow -- \
+		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Floorplan and scan targets on the placed database
+check-floorplan: global-place
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/config.mk \
+		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+# Constraints and taps of the placed design
+early: global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# Continuous integration
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/flow build/stamps build/signoff

@@ -1,0 +1,35 @@
+# Placed design check
+
+# Refuse an unconstrained endpoint
+# Scan data and enable pins wait for chain stitching, and the first stage of each synchroniser
+# behind an asynchronous pin is bounded by set_max_delay alone; every other endpoint needs a
+# constraint. The forwarded clock port out_clk carries the generated clock clk_out and is the
+# reference of the output bus, not an endpoint of its own.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+set waiting 0
+set asynchronous 0
+set unconstrained {}
+foreach line [split $report "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Warning*" $pin]} {
+        continue
+    }
+    if {[regexp {/(SCD|SCE)$} $pin]} {
+        incr waiting
+    } elseif {$pin eq "out_clk"} {
+        continue
+    } elseif {[regexp {/stage1[^/]*/D$} $pin]} {
+        incr asynchronous
+    } else {
+        lappend unconstrained $pin
+    }
+}
+puts "placement_check: $waiting scan pins wait for stitching, $asynchronous synchroniser inputs bounded by set_max_delay"
+foreach pin $unconstrained {
+    puts "placement_check: unconstrained endpoint $pin"
+}
+if {[llength $unconstrained] > 0} {
+    error "placement_check: [llength $unconstrained] unconstrained endpoints"
+}

@@ -1,0 +1,60 @@
+#!/bin/bash
+# Continuous integration
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count its outcome
+step() {
+    local name=$1
+    shift
+    echo "ci: step $name started $(date -u +%H:%M:%S)"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED"
+    fi
+}
+
+# Require a sign-off verdict other than FAIL or ERROR in the run's output
+signoff_step() {
+    local log=$1
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    if [ "$status" -ne 0 ]; then
+        return 1
+    fi
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+mkdir -p build/ci
+
+# Check the tools
+step tools bash -c 'for tool in signoff verilator yosys openroad python3 make; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done; test -n "${FLOW_HOME:-}" && test -d "$FLOW_HOME" && test -d "${PDK_ROOT:-}/ihp-sg13g2"'
+
+# Check the reference model
+step model make --no-print-directory model-check
+
+# Check the lock, the design description and the bench
+step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench --out build/signoff/function
+
+# Run the flow through global placement
+step flow make --no-print-directory global-place
+
+# Hold the placed design to the floorplan and scan targets
+step floorplan make --no-print-directory check-floorplan
+
+# Check constraints and taps of the placed design
+step early signoff_step build/ci/early.log run signoff/nokoue_pnc.toml --early build/flow/results/ihp-sg13g2/nokoue_pnc/base/3_3_place_gp.odb --out build/signoff/early
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
