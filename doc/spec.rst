@@ -481,7 +481,10 @@ dropped and the sticky ``overflow`` flag is set. It crosses to the core through 
 After its reset the read side waits until the synchronised fill level reaches 6 (half full less
 the two-cycle synchroniser lag) and reports ``ready``. From the first RUN cycle it reads one word
 every core cycle. When it finds the FIFO empty it does not advance, delivers the previous word
-again and sets the sticky ``underflow`` flag. The FIFO reset clears both flags.
+again and sets the sticky ``underflow`` flag. The FIFO reset clears both flags. The write side
+keeps writing while no sweep reads, so the FIFO overflows whenever the core is idle; STATUS and
+the H3 flags therefore show both flags only while ``running`` is 1, that is in the sweep that
+saw them.
 
 ``sweep_bad`` is set when RUN sees the synchronised overflow or underflow and is cleared on entry
 to REFILL. Every lane sample written while it is set is invalid, so the rest of the sweep's frames

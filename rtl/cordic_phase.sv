@@ -11,8 +11,9 @@ module cordic_phase (
   output logic        start_out
 );
 
-  // Two iterations per stage after the quadrant stage
-  localparam int STAGES = 8;
+  // One iteration per stage after the quadrant stage
+  // Iteration 15 adds an angle of zero, so it has no stage.
+  localparam int STAGES = 15;
   localparam int LATENCY = STAGES + 1;
 
   // Arctangent of 2^-i in units of 2^-16 turn
@@ -67,40 +68,21 @@ module cordic_phase (
 
   // Rotate toward the x axis
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
-    localparam int FIRST = 2 * stage - 2;
-    localparam int SECOND = 2 * stage - 1;
+    localparam int SHIFT = stage - 1;
 
-    logic signed [19:0] x_middle;
-    logic signed [19:0] y_middle;
-    logic [15:0]        z_middle;
-
-    // First iteration
-    always_comb begin
-      if (y[stage-1] >= 0) begin
-        x_middle = x[stage-1] + (y[stage-1] >>> FIRST);
-        y_middle = y[stage-1] - (x[stage-1] >>> FIRST);
-        z_middle = z[stage-1] + atan_step(FIRST);
-      end else begin
-        x_middle = x[stage-1] - (y[stage-1] >>> FIRST);
-        y_middle = y[stage-1] + (x[stage-1] >>> FIRST);
-        z_middle = z[stage-1] - atan_step(FIRST);
-      end
-    end
-
-    // Second iteration
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         x[stage] <= '0;
         y[stage] <= '0;
         z[stage] <= '0;
-      end else if (y_middle >= 0) begin
-        x[stage] <= x_middle + (y_middle >>> SECOND);
-        y[stage] <= y_middle - (x_middle >>> SECOND);
-        z[stage] <= z_middle + atan_step(SECOND);
+      end else if (y[stage-1] >= 0) begin
+        x[stage] <= x[stage-1] + (y[stage-1] >>> SHIFT);
+        y[stage] <= y[stage-1] - (x[stage-1] >>> SHIFT);
+        z[stage] <= z[stage-1] + atan_step(SHIFT);
       end else begin
-        x[stage] <= x_middle - (y_middle >>> SECOND);
-        y[stage] <= y_middle + (x_middle >>> SECOND);
-        z[stage] <= z_middle - atan_step(SECOND);
+        x[stage] <= x[stage-1] - (y[stage-1] >>> SHIFT);
+        y[stage] <= y[stage-1] + (x[stage-1] >>> SHIFT);
+        z[stage] <= z[stage-1] - atan_step(SHIFT);
       end
     end
   end

@@ -31,6 +31,9 @@ module lane_deskew (
   logic signed [25:0] product_low;
   logic signed [26:0] product_high;
   logic signed [39:0] product_sum;
+  logic               negate_operand;
+  logic               negate_product;
+  logic signed [39:0] accumulator_base;
   logic               restart;
   logic signed [39:0] accumulator;
   logic signed [24:0] scaled;
@@ -105,9 +108,11 @@ module lane_deskew (
     if (!rst_n) begin
       operand_sample <= '0;
       operand_tap <= '0;
+      negate_operand <= 1'b0;
     end else begin
+      negate_operand <= negate;
       operand_sample <= queue[0];
-      operand_tap <= negate ? -extended_tap : extended_tap;
+      operand_tap <= extended_tap;
     end
   end
 
@@ -116,7 +121,9 @@ module lane_deskew (
     if (!rst_n) begin
       product_low <= '0;
       product_high <= '0;
+      negate_product <= 1'b0;
     end else begin
+      negate_product <= negate_operand;
       product_low <= operand_sample * signed'({1'b0, operand_tap[7:0]});
       product_high <= operand_sample * signed'(operand_tap[16:8]);
     end
@@ -126,13 +133,17 @@ module lane_deskew (
   assign product_sum = {{14{product_low[25]}}, product_low} + {{5{product_high[26]}}, product_high, 8'd0};
   assign restart = product == 5'd2 || product == 5'd18;
 
+  // A negated tap is applied here as a subtraction, which gives the same sum as a product with
+  // the negated tap and keeps the negation out of the tap selection.
+  assign accumulator_base = restart ? 40'sd0 : accumulator;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
-    end else if (restart) begin
-      accumulator <= product_sum;
+    end else if (negate_product) begin
+      accumulator <= accumulator_base - product_sum;
     end else begin
-      accumulator <= accumulator + product_sum;
+      accumulator <= accumulator_base + product_sum;
     end
   end
 

@@ -46,7 +46,6 @@ module main_align #(
   logic [31:0]            write_data;
   logic                   read_enable;
   logic [31:0]            read_data;
-  logic [31:0]            read_register;
 
   // Count cycles since the sweep start up to the first output
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,6 +104,8 @@ module main_align #(
   end
 
   // Write sample pairs, read each pair three cycles before its first output
+  // The read data leaves the macro wrapper's read register two cycles after the read, and
+  // main_out registers it a cycle later.
   assign write_enable = input_valid && write_index[0];
   assign write_data = {2'b00, main_input, 2'b00, even_sample};
   assign read_enable = active && !read_index[0];
@@ -132,16 +133,6 @@ module main_align #(
     .bist_fail      (bist_fail)
   );
 
-  // Register the read port at the macro
-  // This register has no clear, so that no logic sits between it and the macro pins.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_register <= '0;
-    end else begin
-      read_register <= read_data;
-    end
-  end
-
   // Select the half and read words from before the sweep as zero
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,9 +142,9 @@ module main_align #(
     end else if (elapsed != OUTPUT_COUNT) begin
       main_out <= '0;
     end else if (read_index[0]) begin
-      main_out <= read_register[29:16];
+      main_out <= read_data[29:16];
     end else begin
-      main_out <= read_register[13:0];
+      main_out <= read_data[13:0];
     end
   end
 

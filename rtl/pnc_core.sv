@@ -40,7 +40,7 @@ module pnc_core #(
   // A constant expression cannot read another module's localparam, so the
   // figures are repeated here and the alignment is asserted below.
   localparam int HILBERT_LATENCY = 31;
-  localparam int CORDIC_LATENCY = 9;
+  localparam int CORDIC_LATENCY = 16;
   localparam int UNWRAP_LATENCY = 3;
   localparam int HISTORY_LATENCY = 7;
   localparam int GROUP_DELAY = 285;
@@ -120,6 +120,7 @@ module pnc_core #(
   logic        bist_busy;
   logic        sample_start;
   logic        clear;
+  logic        clear_next;
   logic        sweep_latch;
   logic        sweep_bad;
   logic        running;
@@ -136,6 +137,7 @@ module pnc_core #(
     .read_run       (read_run),
     .sample_start   (sample_start),
     .clear          (clear),
+    .clear_next     (clear_next),
     .sweep_latch    (sweep_latch),
     .sweep_bad      (sweep_bad),
     .running        (running),
@@ -157,6 +159,15 @@ module pnc_core #(
     .aux_ovr_sticky  (aux_ovr_sticky)
   );
 
+  // FIFO errors of the current sweep
+  // The write side keeps writing while no sweep reads, so the FIFO overflows while idle; the
+  // flags count only while a sweep runs.
+  logic sweep_overflow;
+  logic sweep_underflow;
+
+  assign sweep_overflow = fifo_overflow & running;
+  assign sweep_underflow = fifo_underflow & running;
+
   // Register port
   logic [6:0]           n0;
   logic [15:0]          frac;
@@ -176,8 +187,8 @@ module pnc_core #(
     .mosi             (spi_mosi),
     .miso             (spi_miso),
     .sweep_latch      (sweep_latch),
-    .status_overflow  (fifo_overflow),
-    .status_underflow (fifo_underflow),
+    .status_overflow  (sweep_overflow),
+    .status_underflow (sweep_underflow),
     .status_main_ovr  (main_ovr_sticky),
     .status_aux_ovr   (aux_ovr_sticky),
     .status_running   (running),
@@ -397,7 +408,7 @@ module pnc_core #(
     ) u_window_lane (
       .clk            (clk_core),
       .rst_n          (core_rst_n),
-      .clear          (clear),
+      .clear_next     (clear_next),
       .scan_en        (scan_en),
       .increment_in   (lane_increment[lane]),
       .main_in        (lane_main[lane]),
@@ -455,7 +466,7 @@ module pnc_core #(
     .sweep_latch   (sweep_latch),
     .running       (running),
     .sweep_count   (sweep_count[7:0]),
-    .status        ({aux_ovr_sticky, main_ovr_sticky, fifo_underflow, fifo_overflow}),
+    .status        ({aux_ovr_sticky, main_ovr_sticky, sweep_underflow, sweep_overflow}),
     .read_slot     (read_slot),
     .read_request  (read_request),
     .read_word     (read_word),

@@ -11,6 +11,7 @@ module sweep_ctrl (
   output logic        read_run,
   output logic        sample_start,
   output logic        clear,
+  output logic        clear_next,
   output logic        sweep_latch,
   output logic        sweep_bad,
   output logic        running,
@@ -56,6 +57,9 @@ module sweep_ctrl (
   assign run_begin = state == REFILL && state_next == RUN;
   assign refill_begin = state != REFILL && state_next == REFILL;
 
+  // The next value of clear, for the units that keep their own copy of it
+  assign clear_next = state_next != RUN;
+
   // Read one cycle ahead, because the FIFO output is registered
   assign read_run = state_next == RUN;
 
@@ -72,7 +76,7 @@ module sweep_ctrl (
       state <= state_next;
       toggle_previous <= toggle_synced;
       running <= state_next == RUN;
-      clear <= state_next != RUN;
+      clear <= clear_next;
       sample_start <= run_begin;
       sweep_latch <= run_begin;
     end

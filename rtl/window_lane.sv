@@ -5,7 +5,7 @@ module window_lane #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         clear,
+  input  logic         clear_next,
   input  logic         scan_en,
   input  logic [15:0]  increment_in,
   input  logic [13:0]  main_in,
@@ -81,6 +81,20 @@ module window_lane #(
   logic               decimated_strobe;
   logic [6:0]         n0_effective;
   logic [9:0]         first_filled;
+
+  // Keep a copy of the datapath clear
+  // The sweep control's clear drives every datapath register of the chip. Each lane registers
+  // the clear's next value itself, so that the lane's copy changes in the same cycle as the
+  // sweep control's and its load stays inside the lane.
+  logic clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear <= 1'b1;
+    end else begin
+      clear <= clear_next;
+    end
+  end
 
   // Pass the streams to the next lane
   always_ff @(posedge clk or negedge rst_n) begin
