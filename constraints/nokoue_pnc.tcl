@@ -49,6 +49,16 @@ create_clock -name clk_tck -period $tck_period [required_ports jtag_tck]
 # Forwarded output clock
 create_generated_clock -name clk_out -source [required_ports clk_core] -divide_by 1 [required_ports out_clk]
 
+# Forwarded clock before the clock tree
+# In the implementation view the clocks are ideal until the tree is built. The forwarded clock
+# then still passes the out_clk pad, which drives the same 5 pF as the data pads, so its
+# latency is estimated as that pad's slow-corner delay (3.25 ns falling, the smaller of its two
+# edges). Once the tree is built the clocks are propagated and the timer computes this latency
+# instead. The estimate makes output hold at the fast corner pessimistic before the tree.
+if {$mode eq "flow"} {
+    set_clock_latency 3.25 [get_clocks clk_out]
+}
+
 # Uncertainty on every clock
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -149,10 +159,13 @@ if {$mode eq "flow"} {
 }
 
 # Boundary scan onto the output bus
-# In EXTEST the TAP's update register drives the output pads through the EXTEST muxes and
-# stays static while the board is tested, so that path is bounded to one core period and not
-# timed against the forwarded clock.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_tck] -to [get_clocks clk_out]
+# In EXTEST the TAP's update register drives the output pads through the EXTEST muxes at the
+# falling TCK edge of Update-DR and stays static while the board is tested. Another device
+# captures the pin at the earliest at the rising edge that leaves Capture-DR, 2.5 TCK periods
+# later, so the path is bounded to half a TCK period (20 ns) with the board load, and not timed
+# against the forwarded clock. The bound is 25 ns because STA subtracts the 5 ns output delay of
+# clk_out from it.
+set_max_delay 25.0 -ignore_clock_latency -from [get_clocks clk_tck] -to [get_clocks clk_out]
 set_false_path -hold -from [get_clocks clk_tck] -to [get_clocks clk_out]
 
 # Clock-domain crossings

@@ -38,6 +38,33 @@ foreach corner {slow fast} {
         [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
 
+# Count the failing setup endpoints at the slow corner by unit
+# A unit is the endpoint's instance path without the flop and without bit and lane indices.
+set units [dict create]
+foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 20000 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+    set name [get_full_name [$path_end pin]]
+    set slack [$path_end slack]
+    set parts [split $name /]
+    if {[llength $parts] > 2} {
+        set unit [join [lrange $parts 0 end-2] /]
+    } else {
+        set unit "(ports)"
+    }
+    regsub -all {\[[0-9]+\]} $unit {} unit
+    if {[dict exists $units $unit]} {
+        lassign [dict get $units $unit] count worst
+        dict set units $unit [list [expr {$count + 1}] [expr {min($worst, $slack)}]]
+    } else {
+        dict set units $unit [list 1 $slack]
+    }
+}
+puts "report_timing: failing setup endpoints at the slow corner by unit"
+foreach unit [lsort [dict keys $units]] {
+    lassign [dict get $units $unit] count worst
+    puts [format "report_timing:   %-70s %6d endpoints, worst %.3f ns" $unit $count $worst]
+}
+
 # Show the worst setup paths at the slow corner
 report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
