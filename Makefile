@@ -11,7 +11,7 @@ STAGE := scripts/run_stage.sh
 SIGNOFF_CONFIG := signoff/nokoue_pnc.toml
 
 .PHONY: all cases model-check bench-design synth floorplan global-place place check-floorplan \
-	early ci clean
+	check-floorplan-bad early ci clean
 
 all: place
 
@@ -48,13 +48,13 @@ place: global-place
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Floorplan and scan targets on the placed database
-check-floorplan: global-place
-	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/config.mk \
+check-floorplan: place
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 # Constraints and taps of the placed design
-early: global-place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # Continuous integration
 ci:
@@ -62,3 +62,11 @@ ci:
 
 clean:
 	rm -rf build/flow build/stamps build/signoff
+
+# The floorplan check must fail on settings with a wrong top layer and utilization
+check-floorplan-bad: place
+	! CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=tests/cases/floorplan/bad_config.mk \
+		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > build/check_floorplan_bad.log 2>&1
+	grep -q "^FAIL routing_layers" build/check_floorplan_bad.log
+	grep -q "^FAIL utilization" build/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check failed on the bad settings, as it must"

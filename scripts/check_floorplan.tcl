@@ -77,7 +77,9 @@ foreach inst [$block getInsts] {
             set macro_area [expr {$macro_area + $area}]
         }
         PAD* {
-            lappend pads $inst
+            if {[string match "u_pad_*" [$inst getName]]} {
+                lappend pads $inst
+            }
         }
         CORE* {
             if {[string match "sg13g2_fill*" $name] || [string match "sg13g2_decap*" $name]} {
@@ -131,7 +133,7 @@ foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    set standing [expr {[$box dy] > [$box dx]}]
+    set standing [expr {[$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]}]
     set side [pin_side $inst]
     set status [$inst getPlacementStatus]
     judge "macro_fixed $name" [expr {$status eq "FIRM" || $status eq "LOCKED"}] $status

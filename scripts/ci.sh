@@ -46,14 +46,17 @@ step model make --no-print-directory model-check
 # Check the lock, the design description and the bench
 step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench --out build/signoff/function
 
-# Run the flow through global placement
-step flow make --no-print-directory global-place
+# Run the flow through detailed placement
+step flow make --no-print-directory place
 
 # Hold the placed design to the floorplan and scan targets
 step floorplan make --no-print-directory check-floorplan
 
+# See the floorplan check fail on bad settings
+step floorplan_bad make --no-print-directory check-floorplan-bad
+
 # Check constraints and taps of the placed design
-step early signoff_step build/ci/early.log run signoff/nokoue_pnc.toml --early build/flow/results/ihp-sg13g2/nokoue_pnc/base/3_3_place_gp.odb --out build/signoff/early
+step early signoff_step build/ci/early.log run signoff/nokoue_pnc.toml --early build/flow/results/ihp-sg13g2/nokoue_pnc/base/3_place.odb --out build/signoff/early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
