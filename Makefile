@@ -10,8 +10,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 STAGE := scripts/run_stage.sh
 SIGNOFF_CONFIG := signoff/nokoue_pnc.toml
 
+# Hooks that each flow stage reads; a stage reruns when these or an earlier stage change
+FLOORPLAN_HOOKS := flow/floorplan_size.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl \
+	flow/rows.tcl flow/tracks.tcl flow/scan_replace.tcl
+
 .PHONY: all cases model-check bench-design synth floorplan global-place place check-floorplan \
-	check-floorplan-bad early ci clean
+	check-floorplan-bad timing-place check-timing-place check-timing-bad picture-place cell-counts early ci clean
 
 all: place
 
@@ -29,28 +33,56 @@ bench-design:
 
 # Synthesis
 synth:
-	$(STAGE) synth rtl flow constraints -- \
+	$(STAGE) synth rtl constraints flow/config.mk flow/nokoue_pnc.sdc -- \
 		sh -c '$(ORFS) clean_synth && $(ORFS) synth'
 
 # Floorplan, pads, macros and power grid
 floorplan: synth
-	$(STAGE) floorplan build/stamps/synth.sha flow constraints -- \
+	$(STAGE) floorplan build/stamps/synth.sha $(FLOORPLAN_HOOKS) -- \
 		sh -c '$(ORFS) clean_floorplan && $(ORFS) do-floorplan'
 
 # Global placement only
 global-place: floorplan
-	$(STAGE) global_place build/stamps/floorplan.sha flow -- \
+	$(STAGE) global_place build/stamps/floorplan.sha flow/placement_check.tcl -- \
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
 place: global-place
-	$(STAGE) place build/stamps/global_place.sha flow -- \
+	$(STAGE) place build/stamps/global_place.sha flow/place_repair.tcl -- \
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Floorplan and scan targets on the placed database
 check-floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+# Timing of the placed design at both corners, with failing endpoints by unit
+timing-place: place
+	mkdir -p build/reports
+	REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=flow/nokoue_pnc.sdc \
+		openroad -exit -no_init -threads 4 scripts/report_timing.tcl > build/reports/timing_place.txt 2>&1
+	grep "^report_timing:" build/reports/timing_place.txt
+
+# The placed design must be within 5% of the period at the slow corner
+check-timing-place: timing-place
+	python3 scripts/check_wns.py build/reports/timing_place.txt slow -0.5
+
+# The WNS check must fail on a report beyond the bound
+check-timing-bad:
+	! python3 scripts/check_wns.py tests/cases/timing/bad_wns.txt slow -0.5
+	@echo "check-timing-bad: the check failed on the bad report, as it must"
+
+# Picture of the placed design
+picture-place: place
+	mkdir -p build/reports
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=build/reports/place.png \
+		openroad -exit -no_init scripts/layout_picture.tcl
+
+# Logic cells per unit at synthesis
+cell-counts: synth
+	mkdir -p build/reports
+	python3 scripts/count_cells.py build/flow/reports/ihp-sg13g2/nokoue_pnc/base/synth_stat.txt \
+		build/reports/cell_counts.csv
 
 # Constraints and taps of the placed design
 early: place

@@ -131,6 +131,23 @@ if {$test_clocking} {
 set_input_delay -clock clk_tck -max [expr {0.45 * $tck_period}] $jtag_inputs
 set_input_delay -clock clk_tck -min 0.0 $jtag_inputs
 
+# TAP reset
+# jtag_trst_n clears the TAP at once; the board or tester releases it against TCK like the
+# other JTAG inputs, so its release is timed as recovery and removal at the TAP's flops.
+set_input_delay -clock clk_tck -max [expr {0.45 * $tck_period}] [required_ports jtag_trst_n]
+set_input_delay -clock clk_tck -min 0.0 [required_ports jtag_trst_n]
+
+# Mode pins
+# test_mode, and scan_en outside the scan modes, are static while a mode runs; they are timed
+# as tester inputs against the core clock, and case analysis above holds them in each mode.
+set static_inputs [required_ports test_mode]
+if {!$test_clocking && $mode ne "flow"} {
+    lappend static_inputs {*}[required_ports scan_en]
+}
+set mode_budget [expr {$mode eq "shift" ? 0.25 : 0.30}]
+set_input_delay -clock clk_core -max [expr {$mode_budget * $core_period}] $static_inputs
+set_input_delay -clock clk_core -min 0.0 $static_inputs
+
 # JTAG output
 # TDO is launched on the falling edge and the host samples it on the next falling edge.
 set_output_delay -clock clk_tck -clock_fall -max [expr {0.45 * $tck_period}] [required_ports jtag_tdo]
@@ -162,10 +179,10 @@ if {$mode eq "flow"} {
 # In EXTEST the TAP's update register drives the output pads through the EXTEST muxes at the
 # falling TCK edge of Update-DR and stays static while the board is tested. Another device
 # captures the pin at the earliest at the rising edge that leaves Capture-DR, 2.5 TCK periods
-# later, so the path is bounded to half a TCK period (20 ns) with the board load, and not timed
-# against the forwarded clock. The bound is 25 ns because STA subtracts the 5 ns output delay of
-# clk_out from it.
-set_max_delay 25.0 -ignore_clock_latency -from [get_clocks clk_tck] -to [get_clocks clk_out]
+# later. The path is therefore given three clk_out periods from the update edge in place of the
+# one that the timer assumes between the two clocks, which leaves 25 ns to the pin after the
+# 5 ns output delay, and it has no hold check, since the pin does not change while it is read.
+set_multicycle_path 3 -setup -end -from [get_clocks clk_tck] -to [get_clocks clk_out]
 set_false_path -hold -from [get_clocks clk_tck] -to [get_clocks clk_out]
 
 # Clock-domain crossings

@@ -43,11 +43,17 @@ step tools bash -c 'for tool in signoff verilator yosys openroad python3 make; d
 # Check the reference model
 step model make --no-print-directory model-check
 
-# Check the lock, the design description and the bench
-step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench --out build/signoff/function
+# Check the lock, the design description, the bench and the mutants
+step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench,mutants --out build/signoff/function
 
 # Run the flow through detailed placement
 step flow make --no-print-directory place
+
+# Hold the placed design to 5% of the period at the slow corner
+step timing make --no-print-directory check-timing-place
+
+# See the timing check fail on a bad report
+step timing_bad make --no-print-directory check-timing-bad
 
 # Hold the placed design to the floorplan and scan targets
 step floorplan make --no-print-directory check-floorplan

@@ -2,8 +2,10 @@
 
 # Run as: openroad -exit -no_init scripts/layout_picture.tcl with PICTURE_ODB and PICTURE_PNG set
 read_db $::env(PICTURE_ODB)
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 4.0 $::env(PICTURE_PNG)
+# Hide the signal, clock and supply nets, so that cells and macros show
+save_image -resolution 1.5 \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Misc/Scale bar} true} \
+    $::env(PICTURE_PNG)
 puts "layout_picture: wrote $::env(PICTURE_PNG)"

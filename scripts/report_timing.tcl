@@ -62,7 +62,7 @@ foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_cou
 puts "report_timing: failing setup endpoints at the slow corner by unit"
 foreach unit [lsort [dict keys $units]] {
     lassign [dict get $units $unit] count worst
-    puts [format "report_timing:   %-70s %6d endpoints, worst %.3f ns" $unit $count $worst]
+    puts [format "report_timing:   %-70s %6d endpoints, worst %.3f ns" $unit $count [expr {$worst * 1e9}]]
 }
 
 # Show the worst setup paths at the slow corner
