@@ -55,6 +55,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement_check.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
