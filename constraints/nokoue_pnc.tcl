@@ -55,8 +55,14 @@ create_generated_clock -name clk_out -source [required_ports clk_core] -divide_b
 # latency is estimated as that pad's slow-corner delay (3.25 ns falling, the smaller of its two
 # edges). Once the tree is built the clocks are propagated and the timer computes this latency
 # instead. The estimate makes output hold at the fast corner pessimistic before the tree.
-if {$mode eq "flow"} {
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$mode eq "flow" && !$tree_built} {
     set_clock_latency 3.25 [get_clocks clk_out]
+}
+
+# Propagate the clocks once the tree is built
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
 }
 
 # Uncertainty on every clock
@@ -132,10 +138,11 @@ set_input_delay -clock clk_tck -max [expr {0.45 * $tck_period}] $jtag_inputs
 set_input_delay -clock clk_tck -min 0.0 $jtag_inputs
 
 # TAP reset
-# jtag_trst_n clears the TAP at once; the board or tester releases it against TCK like the
-# other JTAG inputs, so its release is timed as recovery and removal at the TAP's flops.
-set_input_delay -clock clk_tck -max [expr {0.45 * $tck_period}] [required_ports jtag_trst_n]
-set_input_delay -clock clk_tck -min 0.0 [required_ports jtag_trst_n]
+# jtag_trst_n is asynchronous to TCK, and the TAP's flops on the falling edge would leave a
+# TCK-timed release only 2 ns. Only a bound of one core period from the pin is kept, with no
+# hold check, because the board releases it while TCK is stopped or held.
+set_max_delay 10.0 -ignore_clock_latency -from [required_ports jtag_trst_n]
+set_false_path -hold -from [required_ports jtag_trst_n]
 
 # Mode pins
 # test_mode, and scan_en outside the scan modes, are static while a mode runs; they are timed

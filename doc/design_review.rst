@@ -7,9 +7,11 @@ case worked through the plan, and the plan and *Nokoue-PNC specification* carry 
 S1 to S5 were worked through the plan later and are stated as they hold for the design now.
 
 The covering runs are the testbench runs (named below), the model checks
-(``python3 model/checks.py``), the floorplan check in CI (``scripts/check_floorplan``, being
-written), the flow's unconnected-supply check after the grid, and the sign-off checks by name.
-Runs marked *clock tree* come with the clock tree and have not run yet.
+(``python3 model/checks.py``), the floorplan check in CI (``scripts/check_floorplan.tcl``), the
+flow's unconnected-supply check after the grid, and the sign-off checks by name. In CI run ci-1
+(commit 271d7e5) every testbench run and model check named here passed, the grid check found
+every supply connected, and the floorplan check passed all its items. Runs marked *clock tree*
+come with the clock tree and have not run yet.
 
 .. list-table::
    :header-rows: 1
