@@ -14,8 +14,9 @@ SIGNOFF_CONFIG := signoff/nokoue_pnc.toml
 FLOORPLAN_HOOKS := flow/floorplan_size.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl \
 	flow/rows.tcl flow/tracks.tcl flow/scan_replace.tcl
 
-.PHONY: all cases model-check bench-design synth floorplan global-place place check-floorplan \
-	check-floorplan-bad timing-place check-timing-place check-timing-bad picture-place cell-counts early ci clean
+.PHONY: all cases model-check bench-design synth floorplan global-place place cts global-route route finish \
+	check-floorplan \
+	check-floorplan-bad timing-place check-timing-place check-timing-bad scan-chains check-scan-bad picture-place cell-counts early ci clean
 
 all: place
 
@@ -51,6 +52,26 @@ place: global-place
 	$(STAGE) place build/stamps/global_place.sha flow/place_repair.tcl -- \
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Clock tree and timing repair
+cts: place
+	$(STAGE) cts build/stamps/place.sha flow/backend.mk flow/cts_repair.tcl -- \
+		$(ORFS) do-4_1_cts do-4_cts
+
+# Global routing
+global-route: cts
+	$(STAGE) global_route build/stamps/cts.sha flow/fastroute.tcl flow/global_route_layers.tcl -- \
+		$(ORFS) do-5_1_grt
+
+# Detailed routing and fill cells
+route: global-route
+	$(STAGE) route build/stamps/global_route.sha -- \
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and GDS
+finish: route
+	$(STAGE) finish build/stamps/route.sha -- \
+		$(ORFS) do-finish
+
 # Floorplan and scan targets on the placed database
 check-floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
@@ -71,6 +92,22 @@ check-timing-place: timing-place
 check-timing-bad:
 	! python3 scripts/check_wns.py tests/cases/timing/bad_wns.txt slow -0.5
 	@echo "check-timing-bad: the check failed on the bad report, as it must"
+
+# Chain description of the placed design
+scan-chains: place
+	mkdir -p build/reports
+	SCAN_ODB=$(RESULTS)/3_place.odb SCAN_REPORT=build/reports/scan_chains.txt \
+		openroad -exit -no_init -threads 4 scripts/scan_chains.tcl
+
+# The chain check must fail on a chain with one link cut
+check-scan-bad: place
+	mkdir -p build/reports
+	SCAN_GOOD_ODB=$(RESULTS)/3_place.odb SCAN_BAD_ODB=build/reports/scan_broken.odb \
+		openroad -exit -no_init tests/cases/scan/break_chain.tcl
+	! SCAN_ODB=build/reports/scan_broken.odb SCAN_REPORT=build/reports/scan_chains_broken.txt \
+		openroad -exit -no_init -threads 4 scripts/scan_chains.tcl > build/reports/scan_chains_broken.log 2>&1
+	grep -q "^scan_chains: FAIL chain" build/reports/scan_chains_broken.log
+	@echo "check-scan-bad: the chain check failed on the broken chain, as it must"
 
 # Picture of the placed design
 picture-place: place

@@ -65,3 +65,6 @@ export SKIP_REPORT_METRICS = 1
 # Repair
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree, routing and finishing
+include $(FLOW_DIR)/backend.mk

@@ -1,14 +1,15 @@
 # Placed design check
 
+# Stitch the scan chains
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 # Refuse an unconstrained endpoint
-# Scan data and enable pins wait for chain stitching, and the first stage of each synchroniser
-# behind an asynchronous pin is bounded by set_max_delay alone; every other endpoint needs a
-# constraint. The forwarded clock port out_clk carries the generated clock clk_out and is the
+# The first stage of each synchroniser behind an asynchronous pin is bounded by set_max_delay
+# alone; every other endpoint needs a constraint. The forwarded clock port out_clk carries the generated clock clk_out and is the
 # reference of the output bus, not an endpoint of its own.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set report [sta::redirect_string_end]
-set waiting 0
 set asynchronous 0
 set unconstrained {}
 foreach line [split $report "\n"] {
@@ -16,9 +17,7 @@ foreach line [split $report "\n"] {
     if {$pin eq "" || [string match "Warning*" $pin]} {
         continue
     }
-    if {[regexp {/(SCD|SCE)$} $pin]} {
-        incr waiting
-    } elseif {$pin eq "out_clk"} {
+    if {$pin eq "out_clk"} {
         continue
     } elseif {[regexp {/stage1[^/]*/D$} $pin]} {
         incr asynchronous
@@ -26,7 +25,7 @@ foreach line [split $report "\n"] {
         lappend unconstrained $pin
     }
 }
-puts "placement_check: $waiting scan pins wait for stitching, $asynchronous synchroniser inputs bounded by set_max_delay"
+puts "placement_check: $asynchronous synchroniser inputs bounded by set_max_delay"
 foreach pin $unconstrained {
     puts "placement_check: unconstrained endpoint $pin"
 }

@@ -67,6 +67,7 @@ set macros {}
 set pads {}
 set flops 0
 set scan_flops 0
+set tap_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -89,7 +90,11 @@ foreach inst [$block getInsts] {
             if {[string match "sg13g2_sdf*" $name]} {
                 incr scan_flops
             } elseif {[string match "sg13g2_df*" $name]} {
-                incr flops
+                if {[string match "u_core/u_jtag_tap/*" [$inst getName]] || [string match "u_core/u_tck_reset/*" [$inst getName]]} {
+                    incr tap_flops
+                } else {
+                    incr flops
+                }
             }
         }
     }
@@ -226,8 +231,8 @@ set corner_pad [lindex [lsort -real -index 0 $north_right] end 1]
 judge clock_entry [expr {$corner_pad eq "clk_core"}] "pad next to the north-east corner: $corner_pad"
 
 # Check the scan flops
-# Chain count and balance come with stitching and are not checked here.
-judge scan_flops [expr {$scan_flops > 0 && $flops <= 64}] "$scan_flops scan flops, $flops plain flops left"
+# The TAP and its reset synchroniser are not scanned. Chains are traced by scan_chains.tcl.
+judge scan_flops [expr {$scan_flops > 0 && $flops == 0}] "$scan_flops scan flops, $tap_flops plain flops in the TAP, $flops plain flops elsewhere"
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed > 0} {

@@ -61,6 +61,12 @@ step floorplan make --no-print-directory check-floorplan
 # See the floorplan check fail on bad settings
 step floorplan_bad make --no-print-directory check-floorplan-bad
 
+# Trace the scan chains of the placed design
+step scan make --no-print-directory scan-chains
+
+# See the chain check fail on a broken chain
+step scan_bad make --no-print-directory check-scan-bad
+
 # Check constraints and taps of the placed design
 step early signoff_step build/ci/early.log run signoff/nokoue_pnc.toml --early build/flow/results/ihp-sg13g2/nokoue_pnc/base/3_place.odb --out build/signoff/early
 

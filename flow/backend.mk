@@ -1,0 +1,13 @@
+# Nokoue-PNC clock tree, routing and finishing settings
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too, so leaves take at most 8 sinks, and the root
+# needs buffers along its length.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Fill
+# The kit's decap cells break rule M1.b, so only fill cells are placed.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
