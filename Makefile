@@ -16,7 +16,7 @@ FLOORPLAN_HOOKS := flow/floorplan_size.tcl flow/pads.tcl flow/macros.tcl flow/pd
 
 .PHONY: all cases model-check bench-design synth floorplan global-place place cts global-route route finish \
 	check-floorplan \
-	check-floorplan-bad timing-place check-timing-place check-timing-bad scan-chains check-scan-bad picture-place cell-counts early ci clean
+	check-floorplan-bad timing-place check-timing-place check-timing-bad scan-chains check-scan-bad sim-mbist sim-reset picture-place cell-counts early ci clean
 
 all: place
 
@@ -108,6 +108,17 @@ check-scan-bad: place
 		openroad -exit -no_init -threads 4 scripts/scan_chains.tcl > build/reports/scan_chains_broken.log 2>&1
 	grep -q "^scan_chains: FAIL chain" build/reports/scan_chains_broken.log
 	@echo "check-scan-bad: the chain check failed on the broken chain, as it must"
+
+# Gate-level netlist for the netlist simulations, the synthesized one until the layout is final
+NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+# Memory BIST through the TAP on the netlist, with a stuck bit that must be caught
+sim-mbist: synth
+	NETLIST=$(NETLIST) scripts/sim_mbist.sh
+
+# Four-state reset simulation of the netlist
+sim-reset: synth
+	NETLIST=$(NETLIST) scripts/sim_reset_x.sh
 
 # Picture of the placed design
 picture-place: place

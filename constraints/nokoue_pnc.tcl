@@ -180,6 +180,11 @@ if {$mode eq "flow"} {
     # Scan enable is free in the implementation view and timed like a tester input
     set_input_delay -clock clk_core -max [expr {0.25 * $core_period}] [required_ports scan_en]
     set_input_delay -clock clk_core -min 0.0 [required_ports scan_en]
+
+    # Scan enable switches only in shift, where the ADC flops run on clk_core and the BSR
+    # ignores it. This view's functional clocks would otherwise bound its paths to the ADC
+    # and TCK flops as crossings, which no mode has; the shift mode times them on clk_core.
+    set_false_path -from [required_ports scan_en] -to [get_clocks {clk_adc clk_tck}]
 }
 
 # Boundary scan onto the output bus

@@ -91,8 +91,10 @@ proc standing_size {inst} {
 }
 
 # North band: history banks standing, pins facing each other across two channels
-set channel 90.0
-set back_gap 20.0
+# Each channel carries the data, address and BIST pins of two banks out to the south; at
+# 90 um the first global route overflowed there.
+set channel 200.0
+set back_gap 40.0
 lassign [standing_size [lindex $history 0]] bank_width bank_height
 set north_y [expr {$core_y + $core_side - $bank_height}]
 set x $core_x

@@ -58,7 +58,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement_check.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
