@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record here. Timing is at placement with ideal clocks,
 placement parasitics, scan flops, 5% derates and 0.3 ns setup uncertainty, read by
 ``scripts/report_timing.tcl``. Routing overflow and DRC counts come with routing, which has not
-run yet.
+run yet. Runs cts-1 and cts-2 are read after the tree with propagated clocks, one corner at a
+time.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,38 @@ run yet.
      - -0.474 / -1.792
      - 54.5%
      - all CI steps pass
+   * - cts-1
+     - 9ef2d4d
+     - global route, stopped
+     - -2.789
+     - -426.055
+     - 0.094 / -0.232
+     -
+     - insertion 4.1 ns, global route not converging in the history channels
+   * - ci-3
+     - 9ef2d4d
+     - placement, chains
+     - +0.182
+     - 0
+     - -0.407 / -1.775
+     - 54.7%
+     - all CI steps pass with the scan chains
+   * - cts-2
+     - e3d18f3
+     - global route
+     - -2.663
+     - -8.422
+     - 0.058 / -0.177
+     -
+     - 271 overflows over banks 1 and 2
+   * - ci-4
+     - fe01166
+     - placement, chains
+     - +0.156
+     - 0
+     - -0.403 / -1.729
+     - 54.7%
+     - all CI steps pass at density 0.50
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, and ``place.png`` the placed chip of
-ci-2.
+ci-4.
