@@ -107,7 +107,8 @@ come with the clock tree and have not run yet.
      - moderate
      - Data lag of about 0.7 ns at the fast corner after the output registers, placed by script.
      - *clock tree*: sign-off slack, setup and output hold of the output bus in func and mbist at
-       both corners
+       both corners. Before the lag was placed, run cts-2 showed the miss (output hold -0.177 ns
+       at the fast corner).
    * - R13
      - A host that samples TDO at the rising edge leaves the chip 2 ns, and the output pad alone
        takes 3.4 ns.
