@@ -115,6 +115,22 @@ time.
      - -0.403 / -1.729
      - 54.7%
      - all CI steps pass at density 0.50
+   * - cts-3
+     - e3d18f3 with three channels
+     - global route
+     - -2.693 (flow)
+     -
+     -
+     -
+     - 492 overflows, not taken
+   * - grt-4
+     - see record
+     - global route
+     - -2.663 (cts-2)
+     -
+     -
+     -
+     - 247 overflows, no Metal5 reserve
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, and ``place.png`` the placed chip of
 ci-4.
