@@ -92,9 +92,11 @@ proc standing_size {inst} {
 
 # North band: history banks standing, pins facing each other across two channels
 # Each channel carries the data, address and BIST pins of two banks out to the south; at
-# 90 um the first global route overflowed there.
+# 90 um the first global route overflowed there. Banks 1 and 2 stand back to back, one site
+# apart, since logic that the placer put between them reached its bank's pins only over the
+# bank (global route 4).
 set channel 200.0
-set back_gap 40.0
+set back_gap 0.48
 lassign [standing_size [lindex $history 0]] bank_width bank_height
 set north_y [expr {$core_y + $core_side - $bank_height}]
 set x $core_x
@@ -105,6 +107,22 @@ foreach inst $history side {east west east west} {
     } else {
         set x [expr {$x + $bank_width + $back_gap}]
     }
+}
+
+# The northeast column of the north band stays free for the clock entry and the north pads.
+# A hard placement blockage keeps logic out of it except a strip along the east edge for the
+# clock entry, since logic placed there reached the history pins only over bank 3 (global
+# route 4).
+set entry_strip 40.0
+set last_bank [lindex $history end]
+set column_x [expr {[[$last_bank getBBox] xMax] / double($dbu) + 10.0}]
+set core_top [expr {$core_y + $core_side}]
+set core_right [expr {$core_x + $core_side}]
+if {$core_right - $entry_strip > $column_x} {
+    odb::dbBlockage_create $block [expr {round($column_x * $dbu)}] [expr {round($north_y * $dbu)}] \
+        [expr {round(($core_right - $entry_strip) * $dbu)}] [expr {round($core_top * $dbu)}]
+    puts [format "macros: placement blockage over the northeast column, x %.2f to %.2f, y %.2f to %.2f" \
+        $column_x [expr {$core_right - $entry_strip}] $north_y $core_top]
 }
 
 # South band: main delay at the west end, then the lanes, each facing east into its strip
