@@ -161,9 +161,18 @@ set_output_delay -clock clk_tck -clock_fall -max [expr {0.45 * $tck_period}] [re
 set_output_delay -clock clk_tck -clock_fall -min 0.0 [required_ports jtag_tdo]
 
 # SPI output
+# The host samples spi_miso on its own SCK, asynchronous to clk_core. The pin must be valid 45 ns
+# after the falling SCK edge, of which the synchroniser and edge detect take up to three core
+# cycles, so only a bound of one core period from the clock pin to spi_miso is kept, with no
+# hold check. In shift the tester strobes it against clk_core like the scan outputs.
 set port_budget [expr {$mode eq "shift" ? 0.25 : 0.30}]
-set_output_delay -clock clk_core -max [expr {$port_budget * $core_period}] [required_ports spi_miso]
-set_output_delay -clock clk_core -min 0.0 [required_ports spi_miso]
+if {$mode eq "shift"} {
+    set_output_delay -clock clk_core -max [expr {$port_budget * $core_period}] [required_ports spi_miso]
+    set_output_delay -clock clk_core -min 0.0 [required_ports spi_miso]
+} else {
+    set_max_delay 10.0 -to [required_ports spi_miso]
+    set_false_path -hold -to [required_ports spi_miso]
+}
 
 # Asynchronous inputs and tester inputs
 if {$test_clocking} {

@@ -61,6 +61,10 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# Global placement leaves some of a bank's tie cells over the bank, more than 240 um from the
+# nearest free row once the northeast column is blocked, so legalization may move a cell twice
+# the stock distance.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export SKIP_REPORT_METRICS = 1
 
 # Repair

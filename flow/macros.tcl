@@ -116,13 +116,14 @@ foreach inst $history side {east west east west} {
 set entry_strip 40.0
 set last_bank [lindex $history end]
 set column_x [expr {[[$last_bank getBBox] xMax] / double($dbu) + 10.0}]
+set column_y [expr {[[$last_bank getBBox] yMin] / double($dbu)}]
 set core_top [expr {$core_y + $core_side}]
 set core_right [expr {$core_x + $core_side}]
 if {$core_right - $entry_strip > $column_x} {
-    odb::dbBlockage_create $block [expr {round($column_x * $dbu)}] [expr {round($north_y * $dbu)}] \
+    odb::dbBlockage_create $block [expr {round($column_x * $dbu)}] [expr {round($column_y * $dbu)}] \
         [expr {round(($core_right - $entry_strip) * $dbu)}] [expr {round($core_top * $dbu)}]
     puts [format "macros: placement blockage over the northeast column, x %.2f to %.2f, y %.2f to %.2f" \
-        $column_x [expr {$core_right - $entry_strip}] $north_y $core_top]
+        $column_x [expr {$core_right - $entry_strip}] $column_y $core_top]
 }
 
 # South band: main delay at the west end, then the lanes, each facing east into its strip

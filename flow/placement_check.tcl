@@ -3,6 +3,9 @@
 # Stitch the scan chains
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# Bring the macro tie cells to their pins
+source $::env(FLOW_DIR)/macro_ties.tcl
+
 # Refuse an unconstrained endpoint
 # The first stage of each synchroniser behind an asynchronous pin is bounded by set_max_delay
 # alone; every other endpoint needs a constraint. The forwarded clock port out_clk carries the generated clock clk_out and is the
