@@ -30,7 +30,7 @@ model-check:
 
 # Sign-off groups that need only the sources
 bench-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Synthesis
 synth:
@@ -44,7 +44,7 @@ floorplan: synth
 
 # Global placement only
 global-place: floorplan
-	$(STAGE) global_place build/stamps/floorplan.sha flow/placement_check.tcl -- \
+	$(STAGE) global_place build/stamps/floorplan.sha flow/placement_check.tcl flow/scan_stitch.tcl flow/macro_ties.tcl -- \
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
@@ -72,6 +72,25 @@ finish: route
 	$(STAGE) finish build/stamps/route.sha -- \
 		$(ORFS) do-finish
 
+# Final GDS, then the seal ring and fill that sign-off reads
+FILLED_GDS ?= $(RESULTS)/6_final_filled.gds
+
+.PHONY: gds check-gds-bad
+
+gds: finish
+	$(ORFS) do-gds
+	scripts/finish_gds.sh $(RESULTS)/6_final.gds nokoue_pnc $(FILLED_GDS)
+
+# The fill script must refuse a layout that already holds a seal ring
+GDS_BAD ?= build/gds_bad
+check-gds-bad:
+	mkdir -p $(GDS_BAD)
+	! FINISH_GDS_WORK=$(GDS_BAD)/work scripts/finish_gds.sh tests/cases/gds/sealed_twice.txt nokoue_pnc \
+		$(GDS_BAD)/sealed_twice.gds > $(GDS_BAD)/finish_gds.log 2>&1
+	grep "already holds a seal ring" $(GDS_BAD)/finish_gds.log
+	test ! -e $(GDS_BAD)/sealed_twice.gds
+	@echo "check-gds-bad: the fill script refused the sealed layout, as it must"
+
 # Floorplan and scan targets on the placed database
 check-floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
@@ -93,10 +112,11 @@ check-timing-bad:
 	! python3 scripts/check_wns.py tests/cases/timing/bad_wns.txt slow -0.5
 	@echo "check-timing-bad: the check failed on the bad report, as it must"
 
-# Chain description of the placed design
-scan-chains: place
+# Chain description of the placed design, or of the database given as SCAN_ODB
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+scan-chains: $(if $(filter $(RESULTS)/3_place.odb,$(SCAN_ODB)),place)
 	mkdir -p build/reports
-	SCAN_ODB=$(RESULTS)/3_place.odb SCAN_REPORT=build/reports/scan_chains.txt \
+	SCAN_ODB=$(SCAN_ODB) SCAN_REPORT=build/reports/scan_chains.txt \
 		openroad -exit -no_init -threads 4 scripts/scan_chains.tcl
 
 # The chain check must fail on a chain with one link cut
@@ -120,6 +140,30 @@ sim-mbist: synth
 sim-reset: synth
 	NETLIST=$(NETLIST) scripts/sim_reset_x.sh
 
+# Scan shift through every chain, on the final netlist unless NETLIST is given
+# Neither target builds a flow stage, so the netlist and the chain description must exist.
+SCAN_CHAINS ?= build/reports/scan_chains.txt
+SCAN_WORK ?= build/sim/scan
+SCAN_CUT := build/sim/scan_cut
+
+.PHONY: sim-scan check-scan-sim-bad
+
+sim-scan check-scan-sim-bad: NETLIST := $(if $(filter environment command,$(origin NETLIST)),$(NETLIST),$(RESULTS)/6_final.v)
+
+sim-scan:
+	NETLIST=$(NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_WORK=$(SCAN_WORK) scripts/sim_scan.sh
+
+# The scan simulation must fail on chain 1 cut behind its lockup latch, and only on chain 1
+check-scan-sim-bad:
+	mkdir -p $(SCAN_CUT)
+	awk -v chain=1 -v position=541 -f tests/cases/scan/cut_link.awk $(SCAN_CHAINS) $(NETLIST) > $(SCAN_CUT)/netlist.v
+	! NETLIST=$(SCAN_CUT)/netlist.v SCAN_CHAINS=$(SCAN_CHAINS) SCAN_WORK=$(SCAN_CUT) \
+		scripts/sim_scan.sh > $(SCAN_CUT)/sim_scan.log 2>&1
+	grep "^SCAN FAIL chain 1," $(SCAN_CUT)/sim_scan.log
+	test "$$(grep -c '^SCAN PASS chain' $(SCAN_CUT)/sim_scan.log)" -eq 14
+	grep -q "^SCAN FAIL chain 1,.* [1-9][0-9]* unknown" $(SCAN_CUT)/run_icarus.log
+	@echo "check-scan-sim-bad: both simulators failed chain 1 alone, and Icarus saw unknown bits, as it must"
+
 # Picture of the placed design
 picture-place: place
 	mkdir -p build/reports
@@ -135,6 +179,82 @@ cell-counts: synth
 # Constraints and taps of the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+# Hand-off views
+# The views come from the final database, which is built first. Another database given as
+# VIEW_ODB is taken as it is, with its SDC and GDS beside it.
+VIEW_ODB ?= $(RESULTS)/6_final.odb
+VIEW_SDC ?= $(VIEW_ODB:.odb=.sdc)
+VIEW_GDS ?= $(VIEW_ODB:.odb=.gds)
+VIEW_STAGE := $(if $(filter $(RESULTS)/6_final.odb,$(VIEW_ODB)),finish)
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_PARASITICS ?= spef
+LIBERTY_SDC ?= constraints/func.sdc
+HANDOFF ?= build/handoff
+WRITE_VIEW := openroad -exit -no_init -threads 4 scripts/write_views.tcl
+
+.PHONY: handoff handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc \
+	utilization check-utilization-bad signoff
+
+handoff: handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc
+
+# Layout with seal ring and fill
+handoff-gds: $(VIEW_STAGE)
+	@test -s $(VIEW_GDS) || { echo "handoff-gds: $(VIEW_GDS) is missing"; exit 1; }
+	mkdir -p $(HANDOFF)/gds
+	cp $(VIEW_GDS) $(HANDOFF)/gds/nokoue_pnc.gds
+
+# Abstract for placement at the next level
+handoff-lef: $(VIEW_STAGE)
+	VIEW_KIND=lef VIEW_ODB=$(VIEW_ODB) VIEW_OUT=$(HANDOFF)/lef/nokoue_pnc.lef $(WRITE_VIEW)
+
+# Netlist without physical-only cells
+handoff-netlist: $(VIEW_STAGE)
+	VIEW_KIND=netlist VIEW_ODB=$(VIEW_ODB) VIEW_OUT=$(HANDOFF)/netlist/nokoue_pnc.v $(WRITE_VIEW)
+
+# Parasitics of each corner
+handoff-spef: $(addprefix handoff-spef-,$(VIEW_CORNERS))
+handoff-spef-%: $(VIEW_STAGE)
+	VIEW_KIND=spef VIEW_CORNER=$* VIEW_ODB=$(VIEW_ODB) VIEW_OUT=$(HANDOFF)/spef/nokoue_pnc_$*.spef $(WRITE_VIEW)
+
+# Timing model of each corner, one session each
+# With several corners loaded, every model would get the slow corner's clock-to-output delays.
+# VIEW_PARASITICS=placement writes them from an unrouted database with estimated wires.
+handoff-liberty: $(addprefix handoff-liberty-,$(VIEW_CORNERS))
+handoff-liberty-%: $(if $(filter spef,$(VIEW_PARASITICS)),handoff-spef-%) $(VIEW_STAGE)
+	VIEW_KIND=liberty VIEW_CORNER=$* VIEW_ODB=$(VIEW_ODB) VIEW_SDC=$(LIBERTY_SDC) \
+		VIEW_PARASITICS=$(if $(filter spef,$(VIEW_PARASITICS)),$(HANDOFF)/spef/nokoue_pnc_$*.spef,$(VIEW_PARASITICS)) \
+		VIEW_OUT=$(HANDOFF)/lib/nokoue_pnc_$*.lib $(WRITE_VIEW)
+
+# Constraints of each mode and of the flow
+handoff-sdc: $(VIEW_STAGE)
+	@test -s $(VIEW_SDC) || { echo "handoff-sdc: $(VIEW_SDC) is missing"; exit 1; }
+	mkdir -p $(HANDOFF)/sdc
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc \
+		constraints/nokoue_pnc.tcl $(HANDOFF)/sdc/
+	cp $(VIEW_SDC) $(HANDOFF)/sdc/nokoue_pnc_flow.sdc
+
+# Utilization of the final database against the specification's 54%
+# The floorplan check judges it, with its other findings ignored here.
+UTILIZATION_CONFIG ?= flow/config.mk
+UTILIZATION_LOG ?= build/reports/utilization.log
+utilization: $(VIEW_STAGE)
+	mkdir -p $(dir $(UTILIZATION_LOG))
+	-CHECK_ODB=$(VIEW_ODB) CHECK_CONFIG=$(UTILIZATION_CONFIG) \
+		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > $(UTILIZATION_LOG) 2>&1
+	@grep "utilization" $(UTILIZATION_LOG) || echo "utilization: no figure, see $(UTILIZATION_LOG)"
+	@grep -q "^PASS utilization:" $(UTILIZATION_LOG)
+
+# The utilization check must fail on the bad settings' target of 70%
+check-utilization-bad:
+	! $(MAKE) --no-print-directory utilization UTILIZATION_CONFIG=tests/cases/floorplan/bad_config.mk \
+		UTILIZATION_LOG=$(dir $(UTILIZATION_LOG))utilization_bad.log
+	grep -q "^FAIL utilization:" $(dir $(UTILIZATION_LOG))utilization_bad.log
+	@echo "check-utilization-bad: the check failed on the bad target, as it must"
+
+# Full sign-off: every stage to the GDS, the sign-off command and the project's own checks
+signoff:
+	scripts/signoff.sh
 
 # Continuous integration
 ci:

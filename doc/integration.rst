@@ -159,3 +159,88 @@ output buffer. If bit 12 (core_in_reset) is 1, the start was ignored because the
 reset. Raise ``rst_n`` and repeat from step 1.
 
 After the run the chip stays idle. Start a sweep to return to function.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the finished chip into ``build/handoff/``. All of them come
+from the flow's final database (``6_final.odb``), which is built first if it is out of date.
+Each view also has a target of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Target
+     - Files in ``build/handoff/``
+     - Contents
+   * - ``handoff-gds``
+     - ``gds/nokoue_pnc.gds``
+     - the layout with seal ring and fill, as streamed by the flow
+   * - ``handoff-lef``
+     - ``lef/nokoue_pnc.lef``
+     - an abstract with every pin, and every layer that the layout uses blocked over the die
+   * - ``handoff-netlist``
+     - ``netlist/nokoue_pnc.v``
+     - the final netlist with the pads, without fill, corner and other physical-only cells
+   * - ``handoff-spef``
+     - ``spef/nokoue_pnc_CORNER.spef``
+     - the parasitics of every routed net, one file for each corner
+   * - ``handoff-liberty``
+     - ``lib/nokoue_pnc_CORNER.lib``
+     - a timing model of the chip in the functional mode, one file for each corner
+   * - ``handoff-sdc``
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``, ``sdc/mbist.sdc``,
+       ``sdc/nokoue_pnc.tcl``, ``sdc/nokoue_pnc_flow.sdc``
+     - the constraints of each mode with the file they all read, and the SDC that the flow
+       wrote for its own timing
+
+The mode SDC files read ``nokoue_pnc.tcl`` from their own folder, so keep the files together.
+
+The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Cells and pads
+     - SRAMs
+     - Wire capacitance
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 times nominal
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88 times nominal
+
+The parasitics are extracted with the platform's OpenRCX rules, which are nominal only. For the
+slow and fast corners the capacitance is scaled by the spread of the PDK's maximum and minimum
+rule sets. Their resistance is within 2% of the nominal set's and is not scaled. The typical
+SPEF is the same as the flow's own ``6_final.spef``.
+
+Each timing model is written in an OpenROAD session that has only its own corner's Liberty
+loaded, because with several corners loaded every model gets the slow corner's clock-to-output
+delays. The model is timed with ``constraints/func.sdc``, the clocks propagated through the
+built tree, the corner's SPEF and no source latency. The board driver that the SDC places on
+every input is left off the clock inputs (``clk_core``, ``adc_clk`` and ``jtag_tck``), because
+the model would otherwise add its delay into every arc of that clock. The data inputs keep it.
+
+Every view is checked as it is written, and its target fails if the check fails. The LEF must
+hold the chip's macro with one pin for each port, the netlist its module, the SPEF one net for
+each routed net, and the Liberty the chip's cell at the corner's voltage with at least one arc.
+
+To write views from another database, give its path as ``VIEW_ODB`` and a folder as
+``HANDOFF``. Its SDC and GDS are then taken from beside it, and no flow stage is run. An
+unrouted database has nothing to extract, so the timing models need wires estimated from
+placement, and such models are estimates::
+
+    make handoff-liberty HANDOFF=build/handoff_cts VIEW_PARASITICS=placement \
+        VIEW_ODB=build/flow/results/ihp-sg13g2/nokoue_pnc/base/4_cts.odb

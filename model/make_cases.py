@@ -78,6 +78,27 @@ CASES = {
         "beat": 0.55e6, "linewidth": 100e3, "adc_noise": 1.0,
         "reflectors": [(1.0, 0.4, 1.0), (2.0, 0.3, -0.2), (3.0, 0.3, 2.2)],
     },
+    "n0_above_64": {
+        "n0": 100, "frac": 0x2000, "length": 20000, "seed": 112,
+        "beat": 0.4e6, "linewidth": 100e3, "adc_noise": 1.0,
+        "reflectors": [(64.25, 0.45, 0.6), (65.75, 0.45, -1.8), (66.3, 0.45, 2.9)],
+        "deskew": "gain",
+    },
+    "aux_overdrive": {
+        "n0": 2, "frac": 0x4000, "length": 6000, "seed": 113,
+        "beat": 0.3e6, "linewidth": 50e3, "adc_noise": 1.0, "aux_level": 1.3,
+        "reflectors": [(2.25, 0.4, 0.3), (3.25, 0.3, -1.1), (4.25, 0.3, 2.5)],
+    },
+    "unwrap_up": {
+        "n0": 1, "frac": 0x5A3C, "length": 3000, "seed": 114,
+        "beat": 0.55e6, "linewidth": 100e3, "adc_noise": 1.0, "ramp_word": 0xC0000000,
+        "reflectors": [(1.5, 0.4, 0.9), (2.5, 0.3, -2.0), (3.5, 0.3, 1.4)],
+    },
+    "unwrap_down": {
+        "n0": 1, "frac": 0xA5C3, "length": 3000, "seed": 115,
+        "beat": 0.55e6, "linewidth": 100e3, "adc_noise": 1.0, "ramp_word": 0x40000000,
+        "reflectors": [(1.5, 0.4, -0.7), (2.5, 0.3, 1.6), (3.5, 0.3, -2.6)],
+    },
 }
 
 
@@ -115,7 +136,7 @@ def synthesise(parameters, rng, aux_offset=0.0):
 
     # Form the auxiliary beat over one reference delay
     aux_phase = 2.0 * math.pi * beat * times / SAMPLE_RATE + laser(times) - laser(times - model.REFERENCE_DELAY)
-    aux = LEVEL * FULL_SCALE * np.cos(aux_phase + aux_offset)
+    aux = parameters.get("aux_level", LEVEL) * FULL_SCALE * np.cos(aux_phase + aux_offset)
 
     # Sum the reflectors of the main beat
     main = np.zeros(length)
@@ -128,9 +149,13 @@ def synthesise(parameters, rng, aux_offset=0.0):
     noise = parameters["adc_noise"]
     aux = np.round(aux + rng.normal(0.0, noise, length) if noise else aux)
     main = np.round(main + rng.normal(0.0, noise, length) if noise else main)
+
+    # Clip to the 14-bit range and flag the clipped words as the converter does
+    aux_ovr = ((aux < -8192) | (aux > 8191)).astype(np.int64)
+    main_ovr = ((main < -8192) | (main > 8191)).astype(np.int64)
     aux = np.clip(aux, -8192, 8191).astype(np.int64)
     main = np.clip(main, -8192, 8191).astype(np.int64)
-    words = ((main & 0x3FFF) << 15) | (aux & 0x3FFF)
+    words = (main_ovr << 29) | ((main & 0x3FFF) << 15) | (aux_ovr << 14) | (aux & 0x3FFF)
     return [int(word) for word in words], ramp_rate
 
 
@@ -152,19 +177,27 @@ def droop_taps():
     return taps
 
 
+def gain_taps():
+    # Give every tap the same complex weight, a DC gain of about 4.5 that saturates strong reflectors
+    return [(0x4000 << 16) | 0x2000] * model.DESKEW_TAPS
+
+
 def register_writes(parameters, ramp_rate):
     n0 = parameters["n0"]
+    ramp_word = parameters.get("ramp_word", ramp_rate)
     writes = [(model.ADDRESS_N0, n0), (model.ADDRESS_FRAC, parameters["frac"]),
-              (model.ADDRESS_RAMP_RATE, ramp_rate & 0xFFFFFFFF)]
+              (model.ADDRESS_RAMP_RATE, ramp_word & 0xFFFFFFFF)]
 
-    # Centre each lane window on zero frequency
+    # Centre each lane window on zero frequency, at the range that N0 acts as
     for lane in range(LANES):
-        freq = int(round((n0 + lane + 0.5) * ramp_rate)) & 0xFFFFFFFF
+        freq = int(round((model.effective_n0(n0) + lane + 0.5) * ramp_rate)) & 0xFFFFFFFF
         writes.append((model.address_freq(lane), freq))
 
     # Write every deskew tap so no earlier case leaks in
     if parameters.get("deskew") == "droop":
         taps = droop_taps()
+    elif parameters.get("deskew") == "gain":
+        taps = gain_taps()
     else:
         taps = [0x40000000] + [0] * (model.DESKEW_TAPS - 1)
     for lane in range(LANES):

@@ -43,8 +43,8 @@ step tools bash -c 'for tool in signoff verilator yosys openroad python3 make; d
 # Check the reference model
 step model make --no-print-directory model-check
 
-# Check the lock, the design description, the bench and the mutants
-step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench,mutants --out build/signoff/function
+# Check the lock, the design description, the bench, the mutants and coverage
+step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Run the flow through detailed placement
 step flow make --no-print-directory place

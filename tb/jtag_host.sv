@@ -80,6 +80,46 @@ module jtag_host #(
     step_idle(1'b0);
   endtask
 
+  // Shift a register with a stop in Pause after the first bits, then resume through Exit2
+  task automatic shift_paused(input bit instruction, input bit [63:0] data_in, input int length,
+                              input int first_bits, output bit [63:0] data_out);
+    logic value;
+
+    // Walk to the shift state
+    step_idle(1'b1);
+    if (instruction) step_idle(1'b1);
+    step_idle(1'b0);
+    step_idle(1'b0);
+
+    // Shift, pausing after the first bits and leaving on the last bit
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      step(i == first_bits - 1 || i == length - 1, data_in[i], value);
+      data_out[i] = value;
+      if (i == first_bits - 1 && i != length - 1) begin
+        // Exit1 to Pause, stay, then Exit2 and back to Shift
+        step_idle(1'b0);
+        step_idle(1'b0);
+        step_idle(1'b1);
+        step_idle(1'b0);
+      end
+    end
+
+    // Update and return to idle
+    step_idle(1'b1);
+    step_idle(1'b0);
+  endtask
+
+  // Go from Capture-IR straight to Exit1-IR and Update-IR, so the IR takes its captured value
+  task automatic update_captured_ir();
+    step_idle(1'b1);
+    step_idle(1'b1);
+    step_idle(1'b0);
+    step_idle(1'b1);
+    step_idle(1'b1);
+    step_idle(1'b0);
+  endtask
+
   // Load the instruction register and return its captured value
   task automatic scan_ir(input bit [3:0] instruction, output bit [3:0] captured);
     bit [63:0] data_out;

@@ -44,7 +44,7 @@ module nokoue_pnc_tb;
   localparam int DRIVE_MANUAL = 2;
 
   // Case storage
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 6;
   localparam int ADC_DEPTH = 65536;
   localparam int OUTPUT_DEPTH = 4096;
   localparam int LANE_LIMIT = 5;
@@ -1152,21 +1152,21 @@ module nokoue_pnc_tb;
     $display("FIGURE cycles_per_lane_output %0.4f", spacing / samples_per_frame);
   endtask
 
-  // Sweeps of up to four cases, one after the other
-  task automatic run_cases(input string first, input string second, input string third, input string fourth,
-                           input bit check_filling);
+  // Sweeps of up to six cases, one after the other
+  task automatic run_cases(input string names[$], input bit check_filling);
     int record;
     int count;
-    count = 0;
-    if (first != "") load_case(count++, first);
-    if (second != "") load_case(count++, second);
-    if (third != "") load_case(count++, third);
-    if (fourth != "") load_case(count++, fourth);
+    count = names.size();
+    if (count > SLOTS) fail($sformatf("%0d cases for %0d slots", count, SLOTS));
+    for (int i = 0; i < count; i++) load_case(i, names[i]);
     for (int i = 0; i < count; i++) begin
       start_sweep(i, MODE_CLEAN, OUTPUT_DEPTH, record);
       finish_sweep(record);
       if (check_filling) check_first_valid(record);
       if (record_flags_seen[record] & 8'h03) fail("frames carry FIFO error flags");
+      if ((record_flags_seen[record] & slot_flags[i]) != slot_flags[i])
+        fail($sformatf("sweep %0d: H3 flags 0x%02h miss the overrange flags 0x%02h of its words",
+                       record_number[record], record_flags_seen[record], slot_flags[i]));
     end
   endtask
 
@@ -1645,6 +1645,22 @@ module nokoue_pnc_tb;
     end
     progress("BYPASS is a one-bit delay that captures 0");
 
+    // Shifts that stop in Pause-IR and Pause-DR and resume
+    u_jtag.shift_paused(1'b1, {60'h0, IR_IDCODE}, 4, 2, value);
+    if (value[3:0] != 4'b0101) fail($sformatf("Capture-IR gives %04b through a paused shift, expected 0101", value[3:0]));
+    u_jtag.shift_paused(1'b0, {$urandom, $urandom}, 32, 13, value);
+    if (value[31:0] != IDCODE) fail($sformatf("IDCODE reads 0x%08h through a paused shift, expected 0x%08h", value[31:0], IDCODE));
+    if (u_jtag.idle_tdo_errors != 0) fail("TDO not 0 in Exit1, Pause or Exit2");
+    progress("IR and DR shifts resume after Pause-IR and Pause-DR");
+
+    // Update-IR without a shift loads the captured 0101, a code that selects BYPASS
+    u_jtag.update_captured_ir();
+    pattern = {$urandom, $urandom};
+    u_jtag.scan_dr(pattern, 33, value);
+    if (value[32:0] != {pattern[31:0], 1'b0})
+      fail($sformatf("IR from Capture-IR alone: shifts out 0x%09h for 0x%08h, expected BYPASS", value[32:0], pattern[31:0]));
+    progress("Update-IR straight after Capture-IR selects BYPASS");
+
     // SAMPLE/PRELOAD captures the input pins
     monitor_enabled = 1'b0;
     check_sample_capture({1'b0, 14'h15A3, 1'b1, 14'h2A5C, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0}, 1'b1);
@@ -1804,11 +1820,25 @@ module nokoue_pnc_tb;
     if (record_number[record] != 2) fail("sweep after BIST is not sweep 2");
   endtask
 
+  // Count the lanes whose last output before the next boundary was a hole
+  function automatic int count_holes(input int record);
+    int count;
+    count = 0;
+    for (int k = 1; k < lanes; k++) begin
+      if (record_tail[record][k] > 0) count++;
+    end
+    return count;
+  endfunction
+
   // Sweeps that end in mid-frame
   task automatic test_frames();
+    localparam int CUT_START = 2900;
     int first;
     int second;
     int third;
+    int first_cut;
+    int cut;
+    int holes;
     string again;
 
     again = case_exists("short_again") ? "short_again" : "short";
@@ -1835,6 +1865,24 @@ module nokoue_pnc_tb;
       if (frame_log_number[i] != i) fail("frame numbers do not count from 0");
     end
     if (frame_log_count < 3 || frame_log_boundary[0] != 0) fail("first frame does not start its sweep at sample 0");
+
+    // Cut sweeps at sixteen points two samples apart, which cover the decimation period
+    // A cut between lane 0's output and another lane's output of the same index leaves that
+    // lane a hole, which must reach the bus as the invalid code in the last place before the boundary.
+    // Every cut sweep is kept longer than a frame, because a header marks only one boundary.
+    start_sweep(0, MODE_CLEAN, OUTPUT_DEPTH, first_cut);
+    cut = first_cut;
+    for (int i = 0; i < 16; i++) start_sweep_back_to_back(0, OUTPUT_DEPTH, CUT_START + 2 * i, cut);
+    finish_sweep(cut);
+    holes = 0;
+    for (int record = first_cut; record < cut; record++) begin
+      holes += count_holes(record);
+      for (int k = 0; k < lanes; k++) begin
+        if (record_compared[record][k] <= first_valid(record_n0[record], k))
+          fail($sformatf("sweep %0d lane %0d: cut sweep delivered no valid output", record_number[record], k));
+      end
+    end
+    progress($sformatf("%0d sweeps cut at samples %0d to %0d, %0d holes", 16, CUT_START, CUT_START + 30, holes));
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1859,9 +1907,10 @@ module nokoue_pnc_tb;
     power_up(test_name == "reset_tap");
     case (test_name)
       "workload": test_workload();
-      "window_step": run_cases("step_n0_1", "step_n0_64", "", "", 1'b1);
-      "phase": run_cases("fraction_05", "fraction_09", "start_phase_pos", "start_phase_neg", 1'b0);
-      "band": run_cases("band_low", "band_high", "alias", "", 1'b0);
+      "window_step": run_cases('{"step_n0_1", "step_n0_64", "n0_above_64"}, 1'b1);
+      "phase": run_cases('{"fraction_05", "fraction_09", "start_phase_pos", "start_phase_neg", "unwrap_up",
+                           "unwrap_down"}, 1'b0);
+      "band": run_cases('{"band_low", "band_high", "alias", "aux_overdrive"}, 1'b0);
       "reset_core": test_reset_core();
       "reset_tap": test_reset_tap();
       "reset_all": test_reset_all();

@@ -1,0 +1,65 @@
+#!/bin/bash
+# Full sign-off run
+
+set -u
+cd "$(dirname "$0")/.."
+
+MAKE=${MAKE:-make}
+RESULTS=build/flow/results/ihp-sg13g2/nokoue_pnc/base
+FINAL_NETLIST=$RESULTS/6_final.v
+LOGS=build/signoff/parts
+mkdir -p "$LOGS"
+
+# Keep the flow stages as they were built
+# A part after the build must not start a failed stage again, so make takes every stage as done.
+BUILT=()
+for stage in synth floorplan global-place place cts global-route route finish; do
+    BUILT+=(-o "$stage")
+done
+
+summary=()
+failed=0
+
+# Run one part, keep its log and note its outcome
+part() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "signoff: part $name started $(date -u +%H:%M:%S)"
+    "$@" 2>&1 | tee "$LOGS/$name.log"
+    local status=${PIPESTATUS[0]}
+    local minutes=$(( (SECONDS - start + 30) / 60 ))
+    local verdict=PASS
+    if [ "$status" -ne 0 ]; then
+        verdict=FAIL
+        failed=$((failed + 1))
+    fi
+    summary+=("$(printf '%-16s %-4s  exit %d, %d min, %s' "$name" "$verdict" "$status" "$minutes" "$LOGS/$name.log")")
+    echo "signoff: part $name $verdict (exit $status)"
+}
+
+# Build every stage to the GDS
+part flow "$MAKE" --no-print-directory finish
+
+# Run the sign-off command
+# It exits 0 for PASS, OPEN and PARTIAL and 1 for FAIL.
+part signoff signoff run signoff/nokoue_pnc.toml --out build/signoff/nokoue_pnc
+
+# Run the project's own checks on the final database and netlist
+part scan-chains "$MAKE" --no-print-directory "${BUILT[@]}" scan-chains SCAN_ODB="$RESULTS/6_final.odb"
+part sim-scan "$MAKE" --no-print-directory "${BUILT[@]}" sim-scan
+part sim-reset "$MAKE" --no-print-directory "${BUILT[@]}" sim-reset NETLIST="$FINAL_NETLIST"
+part sim-mbist "$MAKE" --no-print-directory "${BUILT[@]}" sim-mbist NETLIST="$FINAL_NETLIST"
+part clock-insertion "$MAKE" --no-print-directory "${BUILT[@]}" clock-insertion
+part utilization "$MAKE" --no-print-directory "${BUILT[@]}" utilization
+
+# Print the summary
+verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$LOGS/signoff.log" | tail -1)
+echo
+echo "signoff: summary"
+for line in "${summary[@]}"; do
+    echo "  $line"
+done
+echo "  sign-off command verdict: ${verdict:-none}"
+echo "signoff: ${#summary[@]} parts, $failed failed"
+[ "$failed" -eq 0 ]
