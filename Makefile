@@ -54,7 +54,7 @@ place: global-place
 
 # Clock tree and timing repair
 cts: place
-	$(STAGE) cts build/stamps/place.sha flow/backend.mk flow/cts_repair.tcl -- \
+	$(STAGE) cts build/stamps/place.sha flow/backend.mk flow/cts_repair.tcl flow/clock_trunk.tcl flow/output_lag.tcl -- \
 		$(ORFS) do-4_1_cts do-4_cts
 
 # Global routing
@@ -180,6 +180,37 @@ cell-counts: synth
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
+# Clock insertion from the pads and skew over every sink, in every mode at both corners
+# The final database is read with the parasitics of the hand-off views; another database given
+# as CLOCK_ODB is read with wires estimated from placement.
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_FINAL := $(filter $(RESULTS)/6_final.odb,$(CLOCK_ODB))
+CLOCK_SPEF_slow = $(if $(CLOCK_FINAL),$(HANDOFF)/spef/nokoue_pnc_slow_1p08V_125C.spef)
+CLOCK_SPEF_fast = $(if $(CLOCK_FINAL),$(HANDOFF)/spef/nokoue_pnc_fast_1p32V_m40C.spef)
+clock-insertion: $(if $(CLOCK_FINAL),handoff-spef-slow_1p08V_125C handoff-spef-fast_1p32V_m40C)
+	mkdir -p build/reports
+	status=0; \
+	for mode in func shift capture mbist; do \
+		for corner in slow fast; do \
+			spef=$$([ $$corner = slow ] && echo "$(CLOCK_SPEF_slow)" || echo "$(CLOCK_SPEF_fast)"); \
+			CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $${spef:+CLOCK_SPEF=$$spef} \
+				openroad -exit -no_init -threads 4 scripts/clock_insertion.tcl \
+				> build/reports/clock_$${mode}_$${corner}.txt 2>&1 || status=1; \
+			grep "^clock_insertion:" build/reports/clock_$${mode}_$${corner}.txt | tail -8; \
+		done; \
+	done; \
+	exit $$status
+
+# The clock check must fail with one macro clock pin delayed by six delay cells
+check-clock-bad: cts
+	mkdir -p build/reports
+	CLOCK_GOOD_ODB=$(RESULTS)/4_cts.odb CLOCK_BAD_ODB=build/reports/clock_late_leaf.odb \
+		openroad -exit -no_init tests/cases/clock/late_leaf.tcl
+	! CLOCK_ODB=build/reports/clock_late_leaf.odb CLOCK_MODE=func CLOCK_CORNER=slow \
+		openroad -exit -no_init -threads 4 scripts/clock_insertion.tcl > build/reports/clock_late_leaf.txt 2>&1
+	grep -q "^clock_insertion: FAIL" build/reports/clock_late_leaf.txt
+	@echo "check-clock-bad: the clock check failed on the late leaf, as it must"
+
 # Hand-off views
 # The views come from the final database, which is built first. Another database given as
 # VIEW_ODB is taken as it is, with its SDC and GDS beside it.
@@ -194,7 +225,7 @@ HANDOFF ?= build/handoff
 WRITE_VIEW := openroad -exit -no_init -threads 4 scripts/write_views.tcl
 
 .PHONY: handoff handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc \
-	utilization check-utilization-bad signoff
+	utilization check-utilization-bad signoff clock-insertion check-clock-bad
 
 handoff: handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc
 

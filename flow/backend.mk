@@ -6,6 +6,9 @@
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# The trunk from the northeast pad to the core centre and the taps below it are placed by
+# script, which then hands the stock tree builder only the nets below the taps.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # Fill

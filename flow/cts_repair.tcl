@@ -1,5 +1,9 @@
 # Timing repair after the clock tree
 
+# Balance the tree and lag the output bus
+balance_clock_tree
+source $::env(FLOW_DIR)/output_lag.tcl
+
 # Read the constraints again with the tree built, so that the clocks are propagated and the
 # forwarded clock loses its estimated latency. The flow has unset SDC_FILE by now.
 set ::clock_tree_built 1
@@ -11,7 +15,7 @@ puts [format "cts_repair: before repair, slow setup WNS %.3f ns, fast hold WNS %
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 repair_timing_helper -setup
 repair_timing_helper -hold
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 puts [format "cts_repair: after repair, slow setup WNS %.3f ns, fast hold WNS %.3f ns" \
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]

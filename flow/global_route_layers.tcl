@@ -12,3 +12,13 @@ set_global_routing_layer_adjustment Metal5 0.0
 # About 25 remain where the macro grid's via stacks leave no Metal5 track at all beside a history
 # bank's pin edge (global route 6). The detailed router sees the real obstructions there.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+
+# Let legalization after the global-route repair move a cell twice the stock distance
+# Repair puts wire buffers where a long net crosses the northeast column or a bank, and the
+# nearest free row can then be more than 240 um away (DPL-0036 in global route 6).
+if {[info commands ::stock_detailed_placement] eq ""} {
+    rename ::detailed_placement ::stock_detailed_placement
+    proc ::detailed_placement {args} {
+        ::stock_detailed_placement -max_displacement {1000 200} {*}$args
+    }
+}
