@@ -203,6 +203,7 @@ if {$mode eq "flow"} {
 # later. The path is therefore given three clk_out periods from the update edge in place of the
 # one that the timer assumes between the two clocks, which leaves 25 ns to the pin after the
 # 5 ns output delay, and it has no hold check, since the pin does not change while it is read.
+# The bench run tap asserts this at every EXTEST update and capture of the output bus.
 set_multicycle_path 3 -setup -end -from [get_clocks clk_tck] -to [get_clocks clk_out]
 set_false_path -hold -from [get_clocks clk_tck] -to [get_clocks clk_out]
 

@@ -733,8 +733,11 @@ Bands
      - Contents
    * - North band, 785 um deep
      - The four history banks stand in pairs with their pins facing each other across two
-       channels that hold the bank registers. A column at the north-east corner stays free for
-       the clock entry and the north pads.
+       200 um channels that hold the bank registers. Banks 1 and 2 stand back to back, so that
+       no logic lies behind a bank. A column at the north-east corner stays free for the clock
+       entry and the north pads. A hard placement blockage keeps logic out of it, except a
+       40 um strip along the east edge where the clock trunk runs, because logic there reached
+       bank 3's pins only across the bank. Each tie cell of a macro pin is placed beside that pin.
    * - South band, 705 um deep
      - The four two-port macros stand with their pins facing east into their own logic strips.
        The main delay is at the west end next to the FIFO, and lanes 0 to 2 follow toward the

@@ -13,6 +13,9 @@ set_global_routing_layer_adjustment Metal5 0.0
 # bank's pin edge (global route 6). The detailed router sees the real obstructions there. The
 # incremental routes after each repair take the same allowance, or they stop on those overflows.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+# Leave antenna repair to the detailed-route stage, since the global-route repair's own
+# incremental route stops on those overflows (GRT-0232 in global route 7)
+unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 if {[info commands ::stock_global_route] eq ""} {
     rename ::global_route ::stock_global_route
     proc ::global_route {args} {

@@ -131,4 +131,32 @@ module jtag_host #(
   task automatic scan_dr(input bit [63:0] data_in, input int length, output bit [63:0] data_out);
     shift(1'b0, data_in, length, data_out);
   endtask
+
+  // Scan the selected data register with several values in a row, from Run-Test/Idle back to it
+  // Each Update-DR goes straight on to Select-DR-Scan and the next Capture-DR, as a board test
+  // does. This leaves 2.5 TCK periods from an update to the next capture, the shortest that
+  // IEEE 1149.1 allows.
+  task automatic scan_dr_back_to_back(input bit [63:0] data_in [], input int length,
+                                      output bit [63:0] data_out []);
+    logic value;
+    data_out = new[data_in.size()];
+
+    // Walk to Select-DR-Scan
+    step_idle(1'b1);
+
+    foreach (data_in[k]) begin
+      // Capture, then shift, leaving on the last bit
+      step_idle(1'b0);
+      step_idle(1'b0);
+      data_out[k] = '0;
+      for (int i = 0; i < length; i++) begin
+        step(i == length - 1, data_in[k][i], value);
+        data_out[k][i] = value;
+      end
+
+      // Update, then go on to the next scan or back to idle
+      step_idle(1'b1);
+      step_idle(k != data_in.size() - 1);
+    end
+  endtask
 endmodule

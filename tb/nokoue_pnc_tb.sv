@@ -957,6 +957,141 @@ module nokoue_pnc_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // EXTEST timing of the output bus
+  //--------------------------------------------------------------------------------------------
+
+  // The constraints give the paths from TCK to out_data, out_frame and out_valid three clk_out
+  // periods (30 ns) instead of one, and no hold check. This is safe only if, while EXTEST is
+  // selected, these pins change at nothing but the falling TCK edge of an update, and a board
+  // device samples them no sooner than 30 ns later, at the rising edge that leaves Capture-DR.
+  // The assertion below follows the TAP from its pins, as a board would, and fails the run
+  // when either does not hold. The Update-IR edge that selects EXTEST counts as an update,
+  // because the pins take the update stage's value there.
+  localparam realtime EXTEST_MULTICYCLE = 30.0;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR_SCAN,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR_SCAN,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+  bit tap_known = 1'b0;
+  int tms_high_edges = 0;
+  logic [3:0] instruction_shift = 4'b0000;
+  bit extest_selected = 1'b0;
+  realtime extest_update = 0.0;
+  int extest_changes = 0;
+  int extest_captures = 0;
+  realtime extest_shortest = 0.0;
+  logic [9:0] extest_samples [$];
+
+  // Next TAP controller state
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_DR_SCAN:   return tms ? SELECT_IR_SCAN : CAPTURE_DR;
+      CAPTURE_DR:       return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_IR_SCAN:   return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        return tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      default:          return TEST_LOGIC_RESET;
+    endcase
+  endfunction
+
+  // Sample the bus as a board device does when the TAP leaves Capture-DR
+  function automatic void extest_capture();
+    realtime spacing;
+    spacing = $realtime - extest_update;
+    if (extest_captures == 0 || spacing < extest_shortest) extest_shortest = spacing;
+    extest_captures++;
+    extest_samples.push_back({out_valid, out_frame, out_data});
+    if (spacing < EXTEST_MULTICYCLE)
+      fail($sformatf("EXTEST: the TAP leaves Capture-DR %0.1f ns after the update at %0.3f us, the output bus multicycle path needs %0.1f ns",
+                     spacing, extest_update / 1000.0, EXTEST_MULTICYCLE));
+  endfunction
+
+  // Reset the TAP model with jtag_trst_n
+  always @(negedge jtag_trst_n) begin
+    tap_state = TEST_LOGIC_RESET;
+    tap_known = 1'b1;
+    extest_selected = 1'b0;
+  end
+
+  // Follow the controller and the IR at each rising TCK edge
+  always @(posedge jtag_tck) begin
+    if (jtag_trst_n !== 1'b1) begin
+      tap_state = TEST_LOGIC_RESET;
+      tap_known = 1'b1;
+      extest_selected = 1'b0;
+      tms_high_edges = 0;
+    end else if (drive_mode == DRIVE_RANDOM) begin
+      // Random TMS can change on a TCK edge, where the chip may take either value
+      tap_known = 1'b0;
+      extest_selected = 1'b0;
+      tms_high_edges = 0;
+    end else begin
+      tms_high_edges = jtag_tms === 1'b1 ? tms_high_edges + 1 : 0;
+      if (tap_known) begin
+        if (tap_state == CAPTURE_DR && extest_selected) extest_capture();
+        if (tap_state == CAPTURE_IR) instruction_shift = 4'b0101;
+        if (tap_state == SHIFT_IR) instruction_shift = {jtag_tdi, instruction_shift[3:1]};
+        tap_state = tap_next(tap_state, jtag_tms);
+      end else if (tms_high_edges >= 5) begin
+        tap_state = TEST_LOGIC_RESET;
+        tap_known = 1'b1;
+      end
+    end
+  end
+
+  // Note the falling TCK edges at which EXTEST may change the bus
+  always @(negedge jtag_tck) begin
+    if (tap_known && jtag_trst_n === 1'b1) begin
+      if (tap_state == UPDATE_IR) begin
+        extest_selected = instruction_shift == IR_EXTEST;
+        if (extest_selected) extest_update = $realtime;
+      end else if (tap_state == UPDATE_DR && extest_selected) begin
+        extest_update = $realtime;
+      end else if (tap_state == TEST_LOGIC_RESET) begin
+        extest_selected = 1'b0;
+      end
+    end
+  end
+
+  // Check each change of the bus pins under EXTEST
+  always @(out_data or out_frame or out_valid) begin
+    if (extest_selected) begin
+      extest_changes++;
+      if ($realtime != extest_update)
+        fail($sformatf("EXTEST: output bus changed to 0x%03h away from a falling TCK edge in Update-DR, last update at %0.3f us",
+                       {out_valid, out_frame, out_data}, extest_update / 1000.0));
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
   // Resets and the TAP
   //--------------------------------------------------------------------------------------------
 
@@ -1103,6 +1238,11 @@ module nokoue_pnc_tb;
     if (monitor_current >= 0) close_sweep(monitor_current, 1'b0);
     progress($sformatf("%0d frames checked, %0d cut off, %0d SPI transfers", frames_checked, frames_aborted,
                        spi_transfers));
+    if (extest_captures > 0)
+      progress($sformatf("EXTEST output bus assertion: %0d pin changes at update edges, %0d captures, the soonest %0.1f ns after its update",
+                         extest_changes, extest_captures, extest_shortest));
+    else
+      progress($sformatf("EXTEST output bus assertion: %0d pin changes at update edges, no capture", extest_changes));
     if (!failed) $display("BENCH PASS");
     $finish;
   endtask
@@ -1623,6 +1763,13 @@ module nokoue_pnc_tb;
     bit [31:0] mask;
     bit [31:0] previous;
     logic [11:0] pins;
+    logic [11:0] held;
+    logic [36:0] inputs;
+    bit [63:0] patterns [];
+    bit [63:0] captured [];
+    logic [9:0] bus_patterns [6];
+    int captures;
+    int changes;
     realtime started;
     bit [3:0] codes [6];
 
@@ -1682,6 +1829,38 @@ module nokoue_pnc_tb;
     if (value[48:12] != {adc_aux_ovr, adc_aux_data, adc_main_ovr, adc_main_data, scan_en, test_mode, spi_mosi,
                          spi_cs_n, spi_sck, sweep_start, rst_n})
       fail("EXTEST does not capture the input pins");
+    progress("EXTEST drives the output pins from the BSR");
+
+    // Board test of the output bus with back-to-back scans
+    // Each scan captures while the previous pattern is on the pins and updates the next one, so
+    // a board device samples every pattern 2.5 TCK periods after its update.
+    inputs = {adc_aux_ovr, adc_aux_data, adc_main_ovr, adc_main_data, scan_en, test_mode, spi_mosi, spi_cs_n, spi_sck,
+              sweep_start, rst_n};
+    bus_patterns = '{10'h3FF, 10'h000, 10'h155, 10'h2AA, 10'h0F0, 10'h30F};
+    patterns = new[6];
+    foreach (patterns[k]) patterns[k] = {52'h0, ~k[0], bus_patterns[k], k[0]};
+    extest_samples.delete();
+    captures = extest_captures;
+    changes = extest_changes;
+    u_jtag.scan_dr_back_to_back(patterns, BSR_LENGTH, captured);
+    if (extest_captures - captures != patterns.size())
+      fail($sformatf("EXTEST assertion evaluated at %0d of %0d captures", extest_captures - captures, patterns.size()));
+    if (extest_changes - changes < patterns.size())
+      fail($sformatf("EXTEST assertion saw %0d bus changes for %0d updates", extest_changes - changes, patterns.size()));
+    held = ~pins;
+    foreach (patterns[k]) begin
+      if (extest_samples[k] !== held[10:1])
+        fail($sformatf("EXTEST scan %0d: a board device samples out_valid, out_frame, out_data 0x%03h, expected 0x%03h", k,
+                       extest_samples[k], held[10:1]));
+      if (captured[k][48:12] != inputs) fail($sformatf("EXTEST scan %0d does not capture the input pins", k));
+      held = patterns[k][11:0];
+    end
+    #(TCK_PERIOD);
+    if ({spi_miso, out_valid, out_frame, out_data, out_clk} !== held)
+      fail($sformatf("EXTEST drives 0x%03h after the last scan, shifted 0x%03h", {spi_miso, out_valid, out_frame, out_data,
+                     out_clk}, held));
+    progress($sformatf("EXTEST board test: %0d back-to-back scans, the bus sampled at least %0.1f ns after each update",
+                       patterns.size(), extest_shortest));
     load_instruction(IR_BYPASS);
     #(TCK_PERIOD);
     drive_mode = DRIVE_STREAM;
@@ -1690,7 +1869,6 @@ module nokoue_pnc_tb;
     align_core(0.6 * core_period);
     pulse_core_reset(CORE_RESET_LENGTH);
     monitor_restart();
-    progress("EXTEST drives the output pins from the BSR");
 
     // BIST on every macro
     mask = (32'h1 << num_macros) - 1;
