@@ -216,7 +216,7 @@ check-clock-bad: cts
 # VIEW_ODB is taken as it is, with its SDC and GDS beside it.
 VIEW_ODB ?= $(RESULTS)/6_final.odb
 VIEW_SDC ?= $(VIEW_ODB:.odb=.sdc)
-VIEW_GDS ?= $(VIEW_ODB:.odb=.gds)
+VIEW_GDS ?= $(if $(filter $(RESULTS)/6_final.odb,$(VIEW_ODB)),$(FILLED_GDS),$(VIEW_ODB:.odb=.gds))
 VIEW_STAGE := $(if $(filter $(RESULTS)/6_final.odb,$(VIEW_ODB)),finish)
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_PARASITICS ?= spef
@@ -230,7 +230,7 @@ WRITE_VIEW := openroad -exit -no_init -threads 4 scripts/write_views.tcl
 handoff: handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc
 
 # Layout with seal ring and fill
-handoff-gds: $(VIEW_STAGE)
+handoff-gds: $(if $(VIEW_STAGE),gds)
 	@test -s $(VIEW_GDS) || { echo "handoff-gds: $(VIEW_GDS) is missing"; exit 1; }
 	mkdir -p $(HANDOFF)/gds
 	cp $(VIEW_GDS) $(HANDOFF)/gds/nokoue_pnc.gds

@@ -13,7 +13,7 @@ mkdir -p "$LOGS"
 # Keep the flow stages as they were built
 # A part after the build must not start a failed stage again, so make takes every stage as done.
 BUILT=()
-for stage in synth floorplan global-place place cts global-route route finish; do
+for stage in synth floorplan global-place place cts global-route route finish gds; do
     BUILT+=(-o "$stage")
 done
 
@@ -38,8 +38,8 @@ part() {
     echo "signoff: part $name $verdict (exit $status)"
 }
 
-# Build every stage to the GDS
-part flow "$MAKE" --no-print-directory finish
+# Build every stage to the GDS with seal ring and fill
+part flow "$MAKE" --no-print-directory gds
 
 # Run the sign-off command
 # It exits 0 for PASS, OPEN and PARTIAL and 1 for FAIL.

@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/flow/results/ihp-sg13g2/nokoue_pnc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/nokoue_pnc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/nokoue_pnc/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/nokoue_pnc/base/6_final_filled.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
