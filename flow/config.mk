@@ -61,9 +61,9 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-# Global placement leaves some of a bank's tie cells over the bank, more than 240 um from the
-# nearest free row once the northeast column is blocked, so legalization may move a cell twice
-# the stock distance.
+# A cell that global placement leaves over a bank or the blocked northeast column can lie more
+# than 240 um across from the nearest free row, so legalization may move a cell 1000 um across
+# (the stock limit is 500 sites) and 200 um up or down.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export SKIP_REPORT_METRICS = 1
 
