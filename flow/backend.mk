@@ -11,6 +11,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl
+
 # Fill
 # The kit's decap cells break rule M1.b, so only fill cells are placed.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -38,7 +38,7 @@ foreach pad $lag_pads {
     for {set index 0} {$index < $lag_cells} {incr index} {
         set buffer [insert_buffer -load_pins $pin -buffer_cell $lag_master \
             -location [list [expr {double($x) / $lag_dbu}] [expr {double($y) / $lag_dbu}]] \
-            -buffer_name output_lag -net_name output_lag]
+            -buffer_name output_lag -net_name output_lag_net]
         lappend lag_inserted $buffer
     }
 }

@@ -155,10 +155,12 @@ proc output_cone {net depth} {
     if {[string match "sg13g2_IOPad*" [$master getName]] || [$master isSequential]} {
         return $pins
     }
+    # Step through buffers and the output lag without counting them
+    set next [expr {[is_buffer [$master getName]] ? $depth : $depth - 1}]
     foreach input [$cell getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
             lappend pins $input
-            lappend pins {*}[output_cone [$input getNet] [expr {$depth - 1}]]
+            lappend pins {*}[output_cone [$input getNet] $next]
         }
     }
     return $pins
