@@ -29,6 +29,7 @@ Reset sequence
    two cycles of its own clock later.
 3. Reset the TAP, either with ``jtag_trst_n`` low for at least its minimum length or with five
    TCK cycles at TMS = 1. If you leave ``jtag_trst_n`` unconnected, tie it high and use TMS.
+   Hold TMS high while ``jtag_trst_n`` rises, because the release is not synchronised to TCK.
 4. Write the registers over SPI. The port accepts a transfer from the first core cycle after the
    reset ends.
 5. Raise ``sweep_start`` to begin the first sweep.
@@ -106,7 +107,9 @@ For scan test the tester drives ``test_mode`` = 1 and shifts at 25 MHz on ``clk_
 ``scan_en`` = 1 to shift and 0 to capture at 10 ns. The eight scan inputs are
 ``adc_main_data[7:0]`` and the eight scan outputs are ``out_data[7:0]``, so the ADC must not
 drive the main data bus during scan test. In ``test_mode`` the resets act directly from
-``rst_n``. The chain descriptions come with the hand-off views.
+``rst_n``. Keep TCK stopped and ``jtag_trst_n`` low during scan test, so that the TAP, which
+takes ``rst_n`` unsynchronised in ``test_mode``, cannot drive the output pads through EXTEST. The
+chain descriptions come with the hand-off views.
 
 
 Memory BIST procedure

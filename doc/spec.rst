@@ -670,8 +670,8 @@ TAP and the BSR, is never scanned.
 ``flow/scan_stitch.tcl`` stitches the chains right after global placement. It splits the flops
 into eight bands from south to north, each ordered as a serpentine of columns from west to east,
 so that chain i runs from ``adc_main_data[i]`` on the west side to ``out_data[i]`` on the east
-side. The 540 flops on the ADC tree form one segment at the head of chain 1, followed by the
-chain's only lockup latch (``sg13g2_dllrq_1``). No chain and no segment ends on a synchroniser's
+side. The 540 flops on the ADC tree form one segment at the head of one chain (chain 0 in run
+route-1), followed by the chain's only lockup latch (``sg13g2_dllrq_1``). No chain and no segment ends on a synchroniser's
 first stage. With 10,918 scan flops, chains 0 to 5 hold 1,365 flops and chains 6 and 7 hold
 1,364 (run cts-1). ``scripts/scan_chains.tcl`` traces the chains in a database and writes their
 description.

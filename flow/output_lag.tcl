@@ -43,6 +43,10 @@ foreach pad $lag_pads {
     }
 }
 
+# Tie the new cells to the supplies before they are held
+# global_connect leaves a dont_touch instance alone, so the final report's call would miss them.
+global_connect
+
 # Keep timing repair from removing or resizing the lag
 set_dont_touch $lag_inserted
 puts "output_lag: [llength $lag_inserted] $lag_master cells ahead of [llength $lag_pads] output pads"
