@@ -211,6 +211,17 @@ check-clock-bad: cts
 	grep -q "^clock_insertion: FAIL" build/reports/clock_late_leaf.txt
 	@echo "check-clock-bad: the clock check failed on the late leaf, as it must"
 
+# Signal and clock wires of the routed design on Metal5 and below
+# It stands in for sign-off's top-layer item, which also counts the ports on the bond pads.
+LAYERS_DEF ?= $(RESULTS)/6_final.def
+check-signal-layers: $(if $(filter $(RESULTS)/6_final.def,$(LAYERS_DEF)),finish)
+	python3 scripts/check_signal_layers.py $(LAYERS_DEF) Metal5
+
+# The layer check must fail on a net routed on TopMetal1
+check-signal-layers-bad:
+	! python3 scripts/check_signal_layers.py tests/cases/layers/above_metal5.def Metal5
+	@echo "check-signal-layers-bad: the layer check failed on the TopMetal1 wire, as it must"
+
 # Hand-off views
 # The views come from the final database, which is built first. Another database given as
 # VIEW_ODB is taken as it is, with its SDC and GDS beside it.
@@ -225,7 +236,8 @@ HANDOFF ?= build/handoff
 WRITE_VIEW := openroad -exit -no_init -threads 4 scripts/write_views.tcl
 
 .PHONY: handoff handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc \
-	utilization check-utilization-bad signoff clock-insertion check-clock-bad
+	utilization check-utilization-bad signoff clock-insertion check-clock-bad check-signal-layers \
+	check-signal-layers-bad
 
 handoff: handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc
 

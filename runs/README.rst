@@ -3,9 +3,9 @@ Runs
 
 Each run that decided something has a record here. Timing is at placement with ideal clocks,
 placement parasitics, scan flops, 5% derates and 0.3 ns setup uncertainty, read by
-``scripts/report_timing.tcl``. Routing overflow and DRC counts come with routing, which has not
-run yet. Runs cts-1 and cts-2 are read after the tree with propagated clocks, one corner at a
-time.
+``scripts/report_timing.tcl``. Runs cts-1 to grt-7 are read after the tree with propagated
+clocks, one corner at a time. Run route-1 is read by ``signoff run`` on the routed layout with
+extracted parasitics, in every mode at three corners (``signoff-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +131,46 @@ time.
      -
      -
      - 247 overflows, no Metal5 reserve
+   * - grt-5
+     - 0e0a420
+     - global route
+     - -2.612 (flow session)
+     -
+     -
+     -
+     - 181 overflows, banks back to back, northeast column blocked
+   * - grt-6
+     - 4cf2ac4
+     - global route
+     - -0.283
+     - -2.295
+     - +0.029 / +0.010
+     -
+     - 25 overflows, macro ties at their pins
+   * - grt-7
+     - 9089569
+     - global route
+     - +0.043
+     - 0
+     - +0.029 / +0.016
+     -
+     - 13 overflows, clock trunk, stopped in antenna repair
+   * - ci-6
+     - e94e08b
+     - placement
+     - -0.031
+     - -0.245
+     - -0.521 / -1.754
+     -
+     - CI passed, 11 of 11 steps
+   * - route-1
+     - 767c934
+     - GDS
+     - -2.014 (func)
+     -
+     - -0.237 / -0.142 (func)
+     - 58.1%
+     - 0 router violations, 0 antenna violations; sign-off OPEN
 
-``cell_counts.csv`` holds the per-unit counts of synth-1, and ``place.png`` the placed chip of
-ci-4.
+``cell_counts.csv`` holds the per-unit counts of synth-1, ``place.png`` the placed chip of ci-4
+and ``route.png`` the routed chip of route-1.

@@ -52,6 +52,7 @@ part sim-reset "$MAKE" --no-print-directory "${BUILT[@]}" sim-reset NETLIST="$FI
 part sim-mbist "$MAKE" --no-print-directory "${BUILT[@]}" sim-mbist NETLIST="$FINAL_NETLIST"
 part clock-insertion "$MAKE" --no-print-directory "${BUILT[@]}" clock-insertion
 part utilization "$MAKE" --no-print-directory "${BUILT[@]}" utilization
+part signal-layers "$MAKE" --no-print-directory "${BUILT[@]}" check-signal-layers
 
 # Print the summary
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$LOGS/signoff.log" | tail -1)
