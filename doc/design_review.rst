@@ -10,8 +10,8 @@ The covering runs are the testbench runs (named below), the model checks
 (``python3 model/checks.py``), the floorplan check in CI (``scripts/check_floorplan.tcl``), the
 flow's unconnected-supply check after the grid, and the sign-off checks by name. In CI run ci-1
 (commit 271d7e5) every testbench run and model check named here passed, the grid check found
-every supply connected, and the floorplan check passed all its items. Runs marked *clock tree*
-come with the clock tree and have not run yet.
+every supply connected, and the floorplan check passed all its items. Findings R8, R12 and R13
+were judged on the routed layout of run route-1.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,10 @@ come with the clock tree and have not run yet.
      - serious
      - The test clock mux takes clk_core from a trunk point early enough. The ADC sinks'
        insertion is stated for each mode.
-     - *clock tree*: insertion and skew in shift and capture, sign-off clocks in capture
+     - insertion and skew in shift and capture (``scripts/clock_insertion.tcl``), sign-off
+       clocks in capture. Run route-1 shows the miss still open: the ADC sinks at 2.715 to
+       2.889 ns against core leaves up to 3.652 ns at the slow corner, port-register skew
+       0.617 ns in capture (``signoff/pending``)
    * - R9
      - The lanes access their memories every cycle, but the macros forbid access in the cycle
        before and after a BIST enable change. March patterns also stayed in the lane memories
@@ -106,16 +109,20 @@ come with the clock tree and have not run yet.
        5% OCV.
      - moderate
      - Data lag of about 0.7 ns at the fast corner after the output registers, placed by script.
-     - *clock tree*: sign-off slack, setup and output hold of the output bus in func and mbist at
-       both corners. Before the lag was placed, run cts-2 showed the miss (output hold -0.177 ns
-       at the fast corner).
+     - sign-off slack, setup and output hold of the output bus in func and mbist at every
+       corner. Before the lag was placed, run cts-2 showed the miss (output hold -0.177 ns at the
+       fast corner). With the lag, run route-1 has no output hold or output setup miss in func
+       or mbist at any corner.
    * - R13
      - A host that samples TDO at the rising edge leaves the chip 2 ns, and the output pad alone
        takes 3.4 ns.
      - moderate
      - The host samples TDO at the next falling edge, stated as an integration requirement. The
        SDC times TDO against the falling edge.
-     - *clock tree*: sign-off slack of ``jtag_tdo`` in every mode
+     - sign-off slack of ``jtag_tdo`` in every mode. In run route-1 no output fails setup in
+       func or mbist at any corner, and no output fails hold in any mode. In shift and capture
+       the output setup items fail on the output bus, and ``jtag_tdo``'s own figure there was
+       not read.
    * - R14
      - A 2.05 mm core with the planned macros and logic is at 55.2%, and the side moves with
        LANES.

@@ -722,6 +722,39 @@ The macro areas come from the LEF sizes 784.48 x 336.46 um (1024x64), 702.83 x 1
 netlist, and the floorplan script takes it from synthesis. With the planned 0.8 mm2 the side is
 about 2.07 mm.
 
+The first synthesis came out at 2.6 times the planned cell count. Its standard-cell area, with
+flops counted at their scan twin, gave a side of 2,328.48 um (rounded up to the 30.24 um grid of
+rows and sites) and a die of 3,114.72 um. The clock tree, the output lag, timing repair and the
+antenna diodes then added 12% to the cell area. At the end of the first full pass (run route-1)
+the areas are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Area (um2)
+     - Share of the core
+   * - standard cells, fill and tap cells excluded
+     - 1,628,159
+     - 30.0%
+   * - macros
+     - 1,520,571
+     - 28.0%
+   * - utilization on the 2,328.48 um core
+     - 3,148,730
+     - 58.1%
+
+Held to 54% with these areas, the core side becomes::
+
+    side = sqrt((1,628,159 + 1,520,571) / 0.54) = 2,414.7 um  ->  2,419.20 um on the grid
+    die  = 2,419.20 + 2 x 393.12 = 3,205.44 um
+
+where 393.12 um is the distance from the die edge to the core of the present floorplan (70 um
+seal ring, 70 um bond pad, 180 um pad and 60 um for the core ring, rounded up to the grid). The
+floorplan script sizes the core from the synthesized area, so the next pass takes 2,328.48 um
+again unless the synthesized area changes.
+
 Bands
 -----
 

@@ -183,3 +183,8 @@ scheme = "static"
 from = ["u_core.u_jtag_tap.extest"]
 to = ["out_data", "out_frame", "out_valid"]
 reason = "EXTEST changes only at Update-IR or Test-Logic-Reset and holds for the whole board test, while the host does not read the output bus."
+
+# Output pads against the board's load
+[[timing.macro_pin]]
+name = ["u_pad_out_data_*/pad", "u_pad_out_clk/pad", "u_pad_out_frame/pad", "u_pad_out_valid/pad", "u_pad_jtag_tdo/pad", "u_pad_spi_miso/pad"]
+reason = "Each output drives the board's 5 pF, above the sg13g2_IOPadOut16mA limit in Liberty (2.1 pF at the slow corner), while the pad's delay tables reach 15 pF, so the pin is held to its tables' range."
