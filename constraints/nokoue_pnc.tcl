@@ -96,8 +96,26 @@ switch $mode {
         set_case_analysis 0 [required_pins u_pad_scan_en/p2c]
     }
     flow {
-        set_case_analysis 0 [required_pins u_pad_test_mode/p2c]
+        # test_mode is held at 0 only until the tree is built. Afterwards it is left free, so
+        # that repair buffers its net (constant nets get none, and the pad's p2c drives 24
+        # loads) and sees the test clocking of the ADC tree too, whose paths to the core need
+        # hold repair in shift and capture.
+        if {!$tree_built} {
+            set_case_analysis 0 [required_pins u_pad_test_mode/p2c]
+        }
     }
+}
+
+# Scan test resets
+# During scan test the tester holds rst_n high and jtag_trst_n low with TCK stopped, as the
+# integration notes require. In test_mode rst_n reaches every register's reset without its
+# synchroniser, so a pulse would clear the chains. The TAP stays in Test-Logic-Reset, which
+# holds EXTEST off; the timer does not carry a constant through a register's reset, so the
+# EXTEST register's output is held too.
+if {$test_clocking} {
+    set_case_analysis 1 [required_pins u_pad_rst_n/p2c]
+    set_case_analysis 0 [required_pins u_pad_jtag_trst_n/p2c]
+    set_case_analysis 0 [required_pins {u_core/u_jtag_tap/extest*/Q}]
 }
 
 # Board drivers and loads
@@ -186,6 +204,13 @@ if {$test_clocking} {
     set_false_path -hold -from $asynchronous_inputs
 }
 if {$mode eq "flow"} {
+    # Scan inputs against the core clock
+    # In shift and capture the ADC bus carries scan inputs against clk_core with no hold time
+    # at the pin, across the full clock insertion. The added delays give these paths hold
+    # repair once the tree is built.
+    set_input_delay -clock clk_core -max [expr {0.30 * $core_period}] -add_delay $adc_inputs
+    set_input_delay -clock clk_core -min 0.0 -add_delay $adc_inputs
+
     # Scan enable is free in the implementation view and timed like a tester input
     set_input_delay -clock clk_core -max [expr {0.25 * $core_period}] [required_ports scan_en]
     set_input_delay -clock clk_core -min 0.0 [required_ports scan_en]
@@ -194,6 +219,15 @@ if {$mode eq "flow"} {
     # ignores it. This view's functional clocks would otherwise bound its paths to the ADC
     # and TCK flops as crossings, which no mode has; the shift mode times them on clk_core.
     set_false_path -from [required_ports scan_en] -to [get_clocks {clk_adc clk_tck}]
+}
+
+# Output bus in the implementation view after the tree
+# With the slow and fast corners in one session, the forwarded clock's latency mixes them,
+# which left the output bus 3 ns short in setup and 4.5 ns in hold, and stalled repair on those
+# ten pins. The output lag is placed by script, and sign-off times these pins one corner at
+# a time, so the flow leaves them out once the clocks are propagated.
+if {$mode eq "flow" && $tree_built} {
+    set_false_path -to $output_bus
 }
 
 # Boundary scan onto the output bus

@@ -378,11 +378,6 @@ set adc_feed [buffer_path clock_adc_feed $centre_net [list [list $centre_x $cent
 $adc_mux_pin disconnect
 $adc_mux_pin connect $adc_feed
 set ::clock_adc_mux_test $adc_mux_pin
-foreach iterm [[$adc_mux_pin getInst] getITerms] {
-    if {[$iterm getNet] eq $adc_pad_net} {
-        set ::clock_adc_mux_functional $iterm
-    }
-}
 
 # Give the trunk and distribution double width and spacing
 create_ndr -name clock_trunk -spacing *2 -width *2
@@ -601,13 +596,12 @@ proc balance_groups {label groups {target {}}} {
 # Balance the tree
 # Called after clock tree synthesis, ahead of timing repair. Each tap, the output leaf and the
 # ADC mux's test input are delayed to the latest tap, and then each clock gate to the same
-# target. In the test modes the ADC registers see the test input's arrival plus their own
-# tree's latency from the mux. The TCK leaves are balanced among themselves.
+# target.
 proc balance_clock_tree {} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 
-    # Balance the taps
+    # Collect the taps
     set groups {}
     set clock_gates {}
     foreach name $::clock_balance_points {
@@ -616,14 +610,24 @@ proc balance_clock_tree {} {
         lappend groups [list [$inst getName] [first_pin $inst input] $sinks 0.0]
         lappend clock_gates {*}[clock_gates_below [[first_pin $inst output] getNet]]
     }
-    worst_slack -max
+
+    # Balance the ADC registers through the mux's test input
+    # The functional input sees the ADC pad's slow edge, so a latency measured from there ran
+    # 0.7 ns longer than from the test input, and the ADC registers arrived that much early in
+    # shift and capture (route 1). The select is held at 1 while the taps are balanced, so that
+    # the ADC registers' own test arrivals are balanced.
     set adc_mux [$::clock_adc_mux_test getInst]
+    set select [get_pins "[$adc_mux getName]/S"]
+    set select_driver [[[$adc_mux findITerm S] getNet] getFirstOutput]
+    set test_mode [get_pins "[[$select_driver getInst] getName]/[[$select_driver getMTerm] getName]"]
+    unset_case_analysis $test_mode
+    set_case_analysis 1 $select
     set adc_sinks [clock_sinks_below [[first_pin $adc_mux output] getNet]]
-    set adc_latency [expr {[latest_arrival $adc_sinks] - [iterm_arrival $::clock_adc_mux_functional]}]
-    puts [format "clock_trunk: ADC tree latency %.3f ns from the mux over %d registers" $adc_latency [llength $adc_sinks]]
-    set adc_pin [get_pins "[$adc_mux getName]/[[$::clock_adc_mux_test getMTerm] getName]"]
-    lappend groups [list clock_adc $::clock_adc_mux_test [list $adc_pin] $adc_latency]
+    puts "clock_trunk: [llength $adc_sinks] ADC registers balanced through the mux's test input"
+    lappend groups [list clock_adc [list $::clock_adc_mux_test] $adc_sinks 0.0]
     set target [balance_groups taps $groups]
+    unset_case_analysis $select
+    set_case_analysis 0 $test_mode
 
     # Balance the clock gates to the same target
     set groups {}
@@ -633,35 +637,6 @@ proc balance_clock_tree {} {
         lappend groups [list $name $iterm [clock_sinks_below [[$inst findITerm GCLK] getNet]] 0.0]
     }
     balance_groups "clock gates" $groups $target
-
-    # Balance the TCK leaves
-    # A register on the falling edge has its own inverter, and the pad's edges differ, so those
-    # registers are delayed at their inverter and the others below their leaf buffer.
-    set loads [dict create]
-    set pins [dict create]
-    foreach pin [clock_sinks_below $::clock_tck_net] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        if {[[$driver getMaster] isPad]} {
-            continue
-        }
-        set cell [lindex [get_lib_cells -quiet */[[$driver getMaster] getName]] 0]
-        if {[llength $cell] > 0 && [get_property $cell is_inverter]} {
-            set key [$driver getName]
-            if {![dict exists $loads $key]} {
-                dict set loads $key [list [first_pin $driver input]]
-            }
-        } else {
-            set key [$driver getName]/direct
-            dict lappend loads $key $iterm
-        }
-        dict lappend pins $key $pin
-    }
-    set groups {}
-    dict for {key group_loads} $loads {
-        lappend groups [list clock_tck_[llength $groups] $group_loads [dict get $pins $key] 0.0]
-    }
-    balance_groups "TCK leaves" $groups
 
     detailed_placement
     estimate_parasitics -placement

@@ -92,11 +92,12 @@ proc standing_size {inst} {
 
 # North band: history banks standing, pins facing each other across two channels
 # Each channel carries the data, address and BIST pins of two banks out to the south; at
-# 90 um the first global route overflowed there. Banks 1 and 2 stand back to back, one site
-# apart, since logic that the placer put between them reached its bank's pins only over the
-# bank (global route 4).
+# 90 um the first global route overflowed there. Banks 1 and 2 stand back to back, since logic
+# that the placer put between them reached its bank's pins only over the bank (global route 4).
+# Their n-wells reach their edges, so they stand five sites apart for the 1.8 um of p-well that
+# NW.b1 needs between n-wells on different nets (one site gave 1,091 markers on route 1).
 set channel 200.0
-set back_gap 0.48
+set back_gap 2.4
 lassign [standing_size [lindex $history 0]] bank_width bank_height
 set north_y [expr {$core_y + $core_side - $bank_height}]
 set x $core_x

@@ -188,3 +188,9 @@ reason = "EXTEST changes only at Update-IR or Test-Logic-Reset and holds for the
 [[timing.macro_pin]]
 name = ["u_pad_out_data_*/pad", "u_pad_out_clk/pad", "u_pad_out_frame/pad", "u_pad_out_valid/pad", "u_pad_jtag_tdo/pad", "u_pad_spi_miso/pad"]
 reason = "Each output drives the board's 5 pF, above the sg13g2_IOPadOut16mA limit in Liberty (2.1 pF at the slow corner), while the pad's delay tables reach 15 pF, so the pin is held to its tables' range."
+
+# DRC decks
+# The kit's extra rules are left out, as the release bars leave them out at this size. On the first
+# whole run they took over two hours alone.
+[decks]
+extra_rules = false
