@@ -62,10 +62,12 @@ global-route: cts
 	$(STAGE) global_route build/stamps/cts.sha flow/fastroute.tcl flow/global_route_layers.tcl -- \
 		$(ORFS) do-5_1_grt
 
-# Detailed routing and fill cells
+# Detailed routing with its ECO, and fill cells
+# flow/eco.tcl repairs timing and slew on the extracted wires after detailed routing, in the
+# router's own session.
 route: global-route
-	$(STAGE) route build/stamps/global_route.sha -- \
-		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) route build/stamps/global_route.sha flow/eco.tcl -- \
+		env POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/eco.tcl $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Metal fill, final report and GDS
 finish: route

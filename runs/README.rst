@@ -9,7 +9,7 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 14 10 10 16 10 16
+   :widths: 10 10 12 9 9 13 9 9 8 11
 
    * - Run
      - Commit
@@ -17,11 +17,15 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - Slow WNS (ns)
      - Slow TNS (ns)
      - Hold WNS slow / fast (ns)
+     - Overflow
+     - DRC markers
      - Utilization
      - Outcome
    * - synth-1
      - de47a97
      - synthesis
+     -
+     -
      -
      -
      -
@@ -33,6 +37,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -3.939
      -
      - -0.419 / -0.179
+     -
+     -
      - 54.2%
      - EXTEST bound too tight, rotator and CORDIC paths
    * - place-1
@@ -42,6 +48,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -42.212
      - -0.410 / -0.164
      -
+     -
+     -
      - deskew tap select, output bus against the ideal clock
    * - place-2
      - see record
@@ -49,6 +57,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -0.611
      - -18.312
      - -0.449 / -1.883
+     -
+     -
      -
      - datapath clear through weak buffer trees
    * - place-3
@@ -58,6 +68,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -18.724
      - -0.474 / -1.788
      -
+     -
+     -
      - lane clear trees, no setup repair at placement
    * - place-4
      - see record
@@ -65,6 +77,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -0.021
      - -0.021
      - -0.474 / -1.792
+     -
+     -
      - 54%
      - setup repair after placement, target met
    * - ci-1
@@ -73,6 +87,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -0.809
      - -11.945
      - -0.474 / -1.789
+     -
+     -
      - 54.5%
      - TAP reset timed against TCK, CI failed
    * - ci-2
@@ -81,6 +97,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -0.021
      - -0.021
      - -0.474 / -1.792
+     -
+     -
      - 54.5%
      - all CI steps pass
    * - cts-1
@@ -89,6 +107,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -2.789
      - -426.055
      - 0.094 / -0.232
+     - not converging
+     -
      -
      - insertion 4.1 ns, global route not converging in the history channels
    * - ci-3
@@ -97,6 +117,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - +0.182
      - 0
      - -0.407 / -1.775
+     -
+     -
      - 54.7%
      - all CI steps pass with the scan chains
    * - cts-2
@@ -105,6 +127,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -2.663
      - -8.422
      - 0.058 / -0.177
+     - 271
+     -
      -
      - 271 overflows over banks 1 and 2
    * - ci-4
@@ -113,6 +137,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - +0.156
      - 0
      - -0.403 / -1.729
+     -
+     -
      - 54.7%
      - all CI steps pass at density 0.50
    * - cts-3
@@ -120,6 +146,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - global route
      - -2.693 (flow)
      -
+     -
+     - 492
      -
      -
      - 492 overflows, not taken
@@ -129,6 +157,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -2.663 (cts-2)
      -
      -
+     - 247
+     -
      -
      - 247 overflows, no Metal5 reserve
    * - grt-5
@@ -136,6 +166,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - global route
      - -2.612 (flow session)
      -
+     -
+     - 181
      -
      -
      - 181 overflows, banks back to back, northeast column blocked
@@ -145,6 +177,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -0.283
      - -2.295
      - +0.029 / +0.010
+     - 25
+     -
      -
      - 25 overflows, macro ties at their pins
    * - grt-7
@@ -153,6 +187,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - +0.043
      - 0
      - +0.029 / +0.016
+     - 13
+     -
      -
      - 13 overflows, clock trunk, stopped in antenna repair
    * - ci-6
@@ -162,6 +198,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -0.245
      - -0.521 / -1.754
      -
+     -
+     -
      - CI passed, 11 of 11 steps
    * - route-1
      - 767c934
@@ -169,6 +207,8 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - -2.014 (func)
      -
      - -0.237 / -0.142 (func)
+     - 13
+     - 911 (signoff-2)
      - 58.1%
      - 0 router violations, 0 antenna violations; sign-off OPEN
 
