@@ -62,12 +62,10 @@ global-route: cts
 	$(STAGE) global_route build/stamps/cts.sha flow/fastroute.tcl flow/global_route_layers.tcl -- \
 		$(ORFS) do-5_1_grt
 
-# Detailed routing with its ECO, and fill cells
-# flow/eco.tcl repairs timing and slew on the extracted wires after detailed routing, in the
-# router's own session.
+# Detailed routing and fill cells
 route: global-route
-	$(STAGE) route build/stamps/global_route.sha flow/eco.tcl -- \
-		env POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/eco.tcl $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) route build/stamps/global_route.sha -- \
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Metal fill, final report and GDS
 finish: route
@@ -195,7 +193,7 @@ clock-insertion: $(if $(CLOCK_FINAL),handoff-spef-slow_1p08V_125C handoff-spef-f
 	for mode in func shift capture mbist; do \
 		for corner in slow fast; do \
 			spef=$$([ $$corner = slow ] && echo "$(CLOCK_SPEF_slow)" || echo "$(CLOCK_SPEF_fast)"); \
-			CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $${spef:+CLOCK_SPEF=$$spef} \
+			env CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $${spef:+CLOCK_SPEF=$$spef} \
 				openroad -exit -no_init -threads 4 scripts/clock_insertion.tcl \
 				> build/reports/clock_$${mode}_$${corner}.txt 2>&1 || status=1; \
 			grep "^clock_insertion:" build/reports/clock_$${mode}_$${corner}.txt | tail -8; \

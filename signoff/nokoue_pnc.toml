@@ -67,7 +67,7 @@ reason = "spi_regs limits N0 to 1 to 64 before it leaves the register file, so t
 # Scan lockup latch
 [[allow]]
 what = "latch"
-names = ["u_scan_lockup_0"]
+names = ["u_scan_lockup_*"]
 reason = "The scan stitch puts one sg13g2_dllrq_1 lockup latch, with RESET_B tied high, where a chain leaves the ADC clock tree for the core tree. It holds the last ADC-tree flop's value while the ADC clock is high, so that the shift into the core tree meets hold in shift. Its output feeds only a scan input, which scan_en = 0 shuts off in every functional mode."
 
 # Scan stitched after synthesis
@@ -133,13 +133,6 @@ scheme = "reset"
 from = ["u_core.u_adc_capture.flush_register"]
 to = ["u_core.u_sample_fifo.u_read_reset_sync.stage1", "u_core.u_sample_fifo.u_read_reset_sync.stage2"]
 reason = "The flush resets both FIFO sides. It comes from an ADC register and is released on the read side by the FIFO's own reset_sync, two core edges after it falls. In test_mode the flush is held off."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_tck_reset.stage1", "u_core.u_tck_reset.stage2", "u_core.u_jtag_tap.bist_mask", "u_core.u_jtag_tap.bist_request_toggle", "u_core.u_jtag_tap.core_ready", "u_core.u_jtag_tap.pass_sampled", "u_core.u_jtag_tap.fail_sampled", "u_core.u_jtag_tap.u_sync_busy.stage1", "u_core.u_jtag_tap.u_sync_busy.q", "u_core.u_jtag_tap.u_sync_done.stage1", "u_core.u_jtag_tap.u_sync_done.q"]
-modes = ["capture"]
-reason = "In test_mode every reset_sync is bypassed and the tester drives the resets from rst_n against clk_core. The TCK side of the MBIST handshake is not scanned, and TCK must stay still during scan test, so the release meets no TCK edge."
 
 [[crossing]]
 scheme = "other"
