@@ -11,7 +11,7 @@ The covering runs are the testbench runs (named below), the model checks
 flow's unconnected-supply check after the grid, and the sign-off checks by name. In CI run ci-1
 (commit 271d7e5) every testbench run and model check named here passed, the grid check found
 every supply connected, and the floorplan check passed all its items. Findings R8, R12 and R13
-were judged on the routed layout of run route-1.
+were judged on the routed layouts of runs route-1 and route-2.
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +79,10 @@ were judged on the routed layout of run route-1.
      - The test clock mux takes clk_core from a trunk point early enough. The ADC sinks'
        insertion is stated for each mode.
      - insertion and skew in shift and capture (``scripts/clock_insertion.tcl``), sign-off
-       clocks in capture. Run route-1 shows the miss still open: the ADC sinks at 2.715 to
-       2.889 ns against core leaves up to 3.652 ns at the slow corner, port-register skew
-       0.617 ns in capture (``signoff/pending``)
+       clocks in capture. Run route-1 missed (ADC sinks at 2.715 to 2.889 ns, port-register
+       skew 0.617 ns). Run route-2 balances the ADC tree through the mux's test input: ADC
+       sinks at 3.235 to 3.435 ns, clk_core skew 0.428 ns in shift and capture, and sign-off's
+       port skew in capture passes
    * - R9
      - The lanes access their memories every cycle, but the macros forbid access in the cycle
        before and after a BIST enable change. March patterns also stayed in the lane memories

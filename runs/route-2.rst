@@ -97,3 +97,31 @@ What is still wrong and why:
 * Repair at global route placed wire buffers over the banks and the blocked column, and
   legalization moved one 439 um away; the nets behind them carry the slew and capacitance
   misses, together with the ``test_mode`` pad's output, which drives 24 loads unbuffered.
+
+``route-2.png`` is the routed chip, as the flow's final report draws it.
+
+Own checks on the final database and netlist (``scripts/signoff.sh``'s parts, run one by one):
+chain trace PASS (10,918 flops and 1 lockup latch on 8 chains of 1,364 and 1,365), scan shift
+simulation PASS in Verilator and Icarus, memory BIST PASS on all nine macros with the stuck bit
+in macro 5 found, four-state reset PASS, utilization 58.1% (cells 1,627,758 um2, macros
+1,520,571 um2), signal layers PASS. Insertion and skew, slow corner, extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - clk_core
+     - ADC sinks on clk_core
+     - clk_tck
+   * - func, mbist
+     - 3.299 to 3.664 ns, skew 0.365 ns
+     - (on clk_adc)
+     - 2.394 to 3.229 ns, skew 0.835 ns
+   * - shift, capture
+     - 3.235 to 3.664 ns, skew 0.428 ns
+     - 3.235 to 3.435 ns, skew 0.199 ns
+     - 2.394 to 3.229 ns, skew 0.835 ns
+
+At the fast corner every group passes (clk_core 1.446 to 1.635 ns). Not run on route-2: LVS and
+the source groups, which signoff-3 ran on route-3 with the same placement.
