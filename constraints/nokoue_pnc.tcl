@@ -116,6 +116,13 @@ if {$test_clocking} {
     set_case_analysis 1 [required_pins u_pad_rst_n/p2c]
     set_case_analysis 0 [required_pins u_pad_jtag_trst_n/p2c]
     set_case_analysis 0 [required_pins {u_core/u_jtag_tap/extest*/Q}]
+
+    # The same reset holds the TAP controller in Test-Logic-Reset. Synthesis encodes its state
+    # one-hot: the flop that resets to 1 is Test-Logic-Reset, the others reset to 0. Held so,
+    # Capture-DR and Shift-DR never rise, and the boundary register, which would capture the
+    # tester's inputs on TCK, keeps its value.
+    set_case_analysis 1 [required_pins {u_core/u_jtag_tap/state*_DFF_PN1_/Q}]
+    set_case_analysis 0 [required_pins {u_core/u_jtag_tap/state*_DFF_PN0_/Q}]
 }
 
 # Board drivers and loads
@@ -201,7 +208,19 @@ if {$test_clocking} {
     # These pins are asynchronous and enter through synchronisers, so only a bound of one
     # core period from the pin is kept, and no hold check.
     set_max_delay 10.0 -ignore_clock_latency -from $asynchronous_inputs
-    set_false_path -hold -from $asynchronous_inputs
+    if {$mode eq "flow"} {
+        # In shift and capture the tester drives sweep start and the SPI pins against clk_core
+        # with no hold time at the pin, across the full clock insertion. The implementation
+        # view gives them that input delay, so that their paths into the synchronisers get
+        # hold repair once the tree is built; the bound above still limits their setup.
+        # rst_n is held high in those modes and keeps no hold check.
+        set tester_only [required_ports {sweep_start spi_sck spi_cs_n spi_mosi}]
+        set_input_delay -clock clk_core -max [expr {0.25 * $core_period}] $tester_only
+        set_input_delay -clock clk_core -min 0.0 $tester_only
+        set_false_path -hold -from [required_ports rst_n]
+    } else {
+        set_false_path -hold -from $asynchronous_inputs
+    }
 }
 if {$mode eq "flow"} {
     # Scan inputs against the core clock

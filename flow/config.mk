@@ -68,7 +68,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export SKIP_REPORT_METRICS = 1
 
 # Repair
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree, routing and finishing
