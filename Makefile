@@ -54,7 +54,7 @@ place: global-place
 
 # Clock tree and timing repair
 cts: place
-	$(STAGE) cts build/stamps/place.sha flow/backend.mk flow/cts_repair.tcl flow/clock_trunk.tcl flow/output_lag.tcl -- \
+	$(STAGE) cts build/stamps/place.sha flow/backend.mk flow/cts_repair.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl flow/output_lag.tcl -- \
 		$(ORFS) do-4_1_cts do-4_cts
 
 # Global routing

@@ -1,6 +1,8 @@
 # Timing repair after the clock tree
 
-# Balance the tree and lag the output bus
+# Split the TCK tree's long leaf nets, then balance the tree and lag the output bus
+source $::env(FLOW_DIR)/clock_leaves.tcl
+split_clock_leaves $::clock_tck_net
 balance_clock_tree
 source $::env(FLOW_DIR)/output_lag.tcl
 
