@@ -50,14 +50,15 @@ METALS = {8: ("Metal1", 3.5, 1.5), 10: ("Metal2", 3.5, 1.5), 30: ("Metal3", 4.0,
 METAL_SPACING = 0.45
 TRANS_SPACING = 1.05
 
-# Channels and bars
-# A space narrower than 3 um, such as the 2.44 um between the rails of a row of filler cells,
-# takes bars 2 um wide and 0.42 um apart in place of squares.
-CHANNEL_WIDTH = 3.0
-BAR = (4.0, 2.0)
-BAR_SPACING = 0.42
-SMALL_SQUARE = 1.0
-SMALL_SPACING = 1.42
+# Bars and small squares
+# Between routed wires the free space is too fragmented for the kit's squares, which left
+# Metal2 and Metal3 under 25% in 800 um windows over the logic. What the squares leave takes
+# bars 2 um wide (such as the 2.44 um channel between the rails of a row of filler cells),
+# then bars 1 um wide, then 1 um squares, each 0.42 um from its neighbours: the smallest
+# filler width (MnFil.a1) and space (MnFil.b).
+FINE_TILES = [("Bar", 4.0, 2.0), ("BarTall", 2.0, 4.0), ("Strip", 4.0, 1.0), ("StripTall", 1.0, 4.0), ("Small", 1.0, 1.0)]
+FINE_SPACING = 0.42
+FILL_WIDTH = 1.0
 
 
 def report(message):
@@ -212,7 +213,7 @@ def fill_step():
         tiles.input("inside", inside)
         tiles.var("metal_spacing", round(METAL_SPACING / dbu))
         tiles.var("trans_spacing", round(TRANS_SPACING / dbu))
-        tiles.var("half_width", round(SMALL_SQUARE / 2 / dbu))
+        tiles.var("half_width", round(FILL_WIDTH / 2 / dbu))
         metal_area = pya.Region()
         tiles.output("area", metal_area)
         tiles.queue("var metal = (drawn + pin + no_fill + slit).sized(metal_spacing) + trans.sized(trans_spacing) + blocked;"
@@ -227,20 +228,13 @@ def fill_step():
                                           [(number, (0.0, 0.0, size, size))])
             filled[number] += count * size * size
 
-        # Fill channels with bars, then everything left with small squares
-        wide = metal_area.sized(-round(CHANNEL_WIDTH / 2 / dbu)).sized(round(CHANNEL_WIDTH / 2 / dbu))
-        channels = metal_area - wide
-        long_side, short_side = BAR
-        channels, count = fill_pass(design, channels, f"{name}FillBar", long_side + BAR_SPACING, short_side + BAR_SPACING,
-                                    [(number, (0.0, 0.0, long_side, short_side))])
-        filled[number] += count * long_side * short_side
-        channels, count = fill_pass(design, channels, f"{name}FillBarTall", short_side + BAR_SPACING, long_side + BAR_SPACING,
-                                    [(number, (0.0, 0.0, short_side, long_side))])
-        filled[number] += count * long_side * short_side
-        pitch = SMALL_SQUARE + SMALL_SPACING
-        _, count = fill_pass(design, channels + wide, f"{name}FillSmall", pitch, pitch,
-                             [(number, (0.0, 0.0, SMALL_SQUARE, SMALL_SQUARE))])
-        filled[number] += count * SMALL_SQUARE * SMALL_SQUARE
+        # Fill what the squares left with bars, then with small squares, two passes of each
+        # size, since each pass fits its raster to the parts that the last one left
+        for label, width, height in FINE_TILES:
+            for attempt in range(2):
+                metal_area, count = fill_pass(design, metal_area, f"{name}Fill{label}{attempt + 1}", width + FINE_SPACING,
+                                              height + FINE_SPACING, [(number, (0.0, 0.0, width, height))])
+                filled[number] += count * width * height
         report(f"{name} fill {filled[number] / 1e6:.3f} mm2")
 
     # Report the fill against the die
