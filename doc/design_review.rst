@@ -124,7 +124,8 @@ were judged on the routed layouts of runs route-1, route-2 and route-4.
      - sign-off slack of ``jtag_tdo`` in every mode. In run route-1 no output fails setup in
        func or mbist at any corner, and no output fails hold in any mode. In shift and capture
        the output setup items fail on the output bus, and ``jtag_tdo``'s own figure there was
-       not read.
+       not read. In run route-4 (sH) ``jtag_tdo`` is the worst output of shift's output setup
+       (12.803 ns slow) and of the output hold in shift and capture, and passes there.
    * - R14
      - A 2.05 mm core with the planned macros and logic is at 55.2%, and the side moves with
        LANES.
