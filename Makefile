@@ -92,14 +92,25 @@ ECO := build/eco
 ECO_SPEF = VIEW_KIND=spef VIEW_ODB=$(RESULTS)/5_route_routed.odb VIEW_CORNER=$(1) \
 	VIEW_OUT=$(ECO)/5_route_routed_$(1).spef $(WRITE_VIEW) > $(ECO)/spef_$(1).log 2>&1
 eco: route
-	$(STAGE) eco build/stamps/route.sha flow/eco.tcl scripts/write_views.tcl -- \
+	$(STAGE) eco build/stamps/route.sha flow/eco.tcl scripts/write_views.tcl scripts/router_markers.tcl -- \
 		sh -c 'mkdir -p $(ECO) && \
 			{ $(call ECO_SPEF,slow_1p08V_125C) & $(call ECO_SPEF,fast_1p32V_m40C) & wait; } && \
 			test -s $(ECO)/5_route_routed_slow_1p08V_125C.spef && test -s $(ECO)/5_route_routed_fast_1p32V_m40C.spef && \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_route_routed ECO_OUTPUT=5_route \
+				ECO_SCRIPTS=$(CURDIR)/scripts \
 				ECO_SPEF_SLOW=$(CURDIR)/$(ECO)/5_route_routed_slow_1p08V_125C.spef \
 				ECO_SPEF_FAST=$(CURDIR)/$(ECO)/5_route_routed_fast_1p32V_m40C.spef && \
 			grep -q "^eco: wrote 5_route.odb" build/flow/logs/ihp-sg13g2/nokoue_pnc/base/5_4_eco.log'
+
+# The ECO stops on any marker that its router leaves: see the count fail on a report with two
+.PHONY: check-router-markers-bad
+check-router-markers-bad:
+	mkdir -p build/reports
+	! tclsh scripts/router_markers.tcl tests/cases/eco/two_markers.rpt > build/reports/router_markers_bad.log 2>&1
+	grep -q "^router markers: 2$$" build/reports/router_markers_bad.log
+	! tclsh scripts/router_markers.tcl tests/cases/eco/missing.rpt > build/reports/router_markers_missing.log 2>&1
+	grep -q "router report tests/cases/eco/missing.rpt is missing" build/reports/router_markers_missing.log
+	@echo "check-router-markers-bad: the count failed on two markers and on a missing report, as it must"
 
 # Metal fill, final report and GDS
 finish: eco

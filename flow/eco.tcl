@@ -10,6 +10,14 @@ load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set block [ord::get_db_block]
 
 # Read the routed parasitics
+# Placement estimates first, so that the resizer has a parasitics source for the nets that it
+# makes or changes; the extracted parasitics then replace the estimates of every routed net
+# (the routed view's slow setup WNS reads the same, -1.683 ns on route 5, with or without the
+# estimates underneath). Without a source the resizer judged new nets by wire load models
+# (EST-0027) and put a sg13g2_buf_1 on 954 fF in route 5's ECO.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set_propagated_clock [all_clocks]
@@ -56,11 +64,15 @@ foreach net [$block getNets] {
 # Repair on the extracted wires
 # The resizer judges new wires by estimate, so design repair works to 20% inside the limits,
 # which left one deskew net at 2.76 ns against 2.51 ns at the default (route 4's ECO trial).
-remove_fillers
-global_route -start_incremental
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 repair_design_helper
+# With the placement estimates underneath, repair_timing stopped with GRT-0703 (no route
+# segment at a pin) once it removed buffers; without buffer removal and gate cloning it ran
+# through and took route 5's slow setup WNS from -1.683 to -0.237 ns in the flow's view (test
+# session on route 5, against -0.593 ns with both moves and no estimates).
+set ::env(SKIP_BUFFER_REMOVAL) 1
+set ::env(SKIP_GATE_CLONING) 1
 repair_timing_helper -setup
 repair_timing_helper -hold
 
@@ -68,12 +80,15 @@ repair_timing_helper -hold
 # repair_timing -hold stalls on a few endpoints (route 4: a scan input at -0.124 ns in the fast
 # corner after 77 buffers). A delay cell goes straight ahead of each such pin where its setup
 # slack can take it.
+# Route 5's ECO left the output framer's hold at +0.034 ns in the flow's view and sign-off read
+# -0.017 ns, so endpoints under 0.05 ns are mended too.
+set ::eco_hold_floor 0.05
 set mend_master sg13g2_dlygate4sd3_1
 set mended 0
 for {set round 0} {$round < 3} {incr round} {
     set pins {}
     foreach corner {fast slow} {
-        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::eco_hold_floor -group_path_count 500 -endpoint_path_count 1] {
             set pin [get_property $path endpoint]
             if {[get_property $pin slack_max] > 1.5 && $pin ni $pins} {
                 lappend pins $pin
@@ -98,20 +113,33 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $mended delay cells ahead of hold endpoints that repair left"
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
-        && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize_changed {} {
+    global block before_cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+            && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed
+eco_report legalized
+
+# Repair again where legalization moved new cells
+# Near the history banks the free sites are few, and route 5's ECO moved a new buffer 257 um.
+# The moved cells' nets are estimated again from their new places.
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+legalize_changed
 eco_report repaired
 
 # Drop the wires of every net whose pins changed, moved or were resized
@@ -147,18 +175,39 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
 
+# Route the double-width clock nets again from scratch
+# The router rerouted 517 of route 5's 582 double-width clock nets in place although the ECO
+# had touched none of them, and left 30 of them in two or three pieces with 81 Min_Area stubs
+# (sign-off run on route 5). Their wires go, so that they are routed whole from their guides
+# as in the first detailed route.
+set ndr_destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ndr_destroyed
+    }
+}
+puts "eco: $ndr_destroyed double-width clock nets to be routed again"
+
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+# The router writes its marker report on every run, empty when clean; an old one goes first, so
+# that a report left from an earlier run is never read as this run's.
+proc eco_detailed_route {} {
+    global route_args
+    file delete -force $::env(REPORTS_DIR)/eco_route_drc.rpt
+    detailed_route {*}$route_args
+}
+eco_detailed_route
 
 # Repair antennas on the new wires
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    eco_detailed_route
 }
 
 # Route the nets of any marker left again from their guides
@@ -188,9 +237,15 @@ for {set round 0} {$round < 2} {incr round} {
         }
     }
     puts "eco: routing [llength $nets] nets of the remaining markers again"
-    detailed_route {*}$route_args
+    eco_detailed_route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+source $::env(ECO_SCRIPTS)/router_markers.tcl
+set markers [router_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]
+if {$markers > 0} {
+    error "eco: the router left $markers markers ($::env(REPORTS_DIR)/eco_route_drc.rpt)"
+}
+puts "eco: the router left no marker"
 
 # Fill the rows again and write the database before any extraction
 filler_placement $::env(FILL_CELLS)

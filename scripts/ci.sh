@@ -46,6 +46,9 @@ step model make --no-print-directory model-check
 # Check the lock, the design description, the bench, the mutants and coverage
 step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
+# See the ECO's router marker count fail on a report with markers and on a missing one
+step router_markers_bad make --no-print-directory check-router-markers-bad
+
 # Run the flow through detailed placement
 step flow make --no-print-directory place
 

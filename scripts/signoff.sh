@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 
 MAKE=${MAKE:-make}
 RESULTS=build/flow/results/ihp-sg13g2/nokoue_pnc/base
-FINAL_NETLIST=$RESULTS/6_final.v
+# The hand-off netlist, written from the final database that the sign-off command reads
+FINAL_NETLIST=build/handoff/netlist/nokoue_pnc.v
 LOGS=build/signoff/parts
 mkdir -p "$LOGS"
 
@@ -40,23 +41,31 @@ part() {
 
 # Build every stage to the GDS with seal ring and fill
 part flow "$MAKE" --no-print-directory gds
+if [ "$failed" -ne 0 ]; then
+    # A sign-off run or a record of a layout that this build did not finish would be misleading
+    printf '%s\n' "${summary[@]}"
+    echo "signoff: the flow failed, nothing else run"
+    exit 1
+fi
 
 # Run the sign-off command
 # It exits 0 for PASS, OPEN and PARTIAL and 1 for FAIL.
 # SIGNOFF_ARGS may add options such as --record.
 part signoff signoff run signoff/nokoue_pnc.toml --out build/signoff/nokoue_pnc ${SIGNOFF_ARGS:-}
 
-# Run the project's own checks on the final database and netlist
+# Write the hand-off views from the final database
+# The simulations below read the hand-off netlist itself, so that the netlist handed over is
+# the one that was simulated.
+part handoff "$MAKE" --no-print-directory "${BUILT[@]}" handoff
+
+# Run the project's own checks on the final database and the hand-off netlist
 part scan-chains "$MAKE" --no-print-directory "${BUILT[@]}" scan-chains SCAN_ODB="$RESULTS/6_final.odb"
-part sim-scan "$MAKE" --no-print-directory "${BUILT[@]}" sim-scan
+part sim-scan "$MAKE" --no-print-directory "${BUILT[@]}" sim-scan NETLIST="$FINAL_NETLIST"
 part sim-reset "$MAKE" --no-print-directory "${BUILT[@]}" sim-reset NETLIST="$FINAL_NETLIST"
 part sim-mbist "$MAKE" --no-print-directory "${BUILT[@]}" sim-mbist NETLIST="$FINAL_NETLIST"
 part clock-insertion "$MAKE" --no-print-directory "${BUILT[@]}" clock-insertion
 part utilization "$MAKE" --no-print-directory "${BUILT[@]}" utilization
 part signal-layers "$MAKE" --no-print-directory "${BUILT[@]}" check-signal-layers
-
-# Write the hand-off views from the final database
-part handoff "$MAKE" --no-print-directory "${BUILT[@]}" handoff
 
 # Print the summary
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$LOGS/signoff.log" | tail -1)
