@@ -85,8 +85,21 @@ proc split_clock_leaves {root {span_limit {}} {prefix clock_leaf}} {
             }
             lappend points [list [clock_leaf_um $x] [clock_leaf_um $y] $iterm]
         }
+        # The driver counts into the span: route 5's tree builder left leaf buffers of the
+        # SPI latch gate's copies 175 to 210 um left of their seven registers each, all of them
+        # within 100 um of one another, and those nets gave 260 ps of clock slew at the typical
+        # corner (sign-off run on route 5, u_spi_regs/freq[76]).
         set xs [lmap point $points {lindex $point 0}]
         set ys [lmap point $points {lindex $point 1}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                if {$ok} {
+                    lappend xs [clock_leaf_um $x]
+                    lappend ys [clock_leaf_um $y]
+                }
+            }
+        }
         set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
                             [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
         if {$span <= $span_limit} {

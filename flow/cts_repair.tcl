@@ -1,6 +1,9 @@
 # Timing repair after the clock tree
 
 # Split long leaf nets and wide nets of every tree
+# A core leaf net is split where its driver and registers span more than 120 um: at 150 um,
+# registers only, route 5 kept nets whose driver stood 175 to 210 um from its registers, with
+# 260 ps of clock slew at the typical corner against 150 ps.
 source $::env(FLOW_DIR)/clock_leaves.tcl
 set clock_roots [list [lindex [clock_pad_net clk_core] 1] [lindex [clock_pad_net clk_adc] 1]]
 foreach inst [$::clock_block getInsts] {
@@ -9,7 +12,7 @@ foreach inst [$::clock_block getInsts] {
     }
 }
 foreach root $clock_roots {
-    split_clock_leaves $root 150.0 clock_core_leaf
+    split_clock_leaves $root 120.0 clock_core_leaf
 }
 split_clock_leaves $::clock_tck_net
 foreach root [concat $clock_roots [list $::clock_tck_net]] {

@@ -61,12 +61,91 @@ foreach net [$block getNets] {
     }
 }
 
+# A pin by its reported name, matched exactly: the instance part is escaped for the pattern,
+# and a bus bit such as a macro's A_DOUT[31] is found among the instance's pins
+proc eco_find_pin {name} {
+    set slash [string last / $name]
+    set cells [get_cells -quiet [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {[llength $cells] != 1} {
+        return {}
+    }
+    foreach pin [get_pins -quiet -of_objects $cells] {
+        if {[get_full_name $pin] eq $name} {
+            return [list $pin]
+        }
+    }
+    return {}
+}
+
+# Buffer the drivers of nets that still break the slew or capacitance limit on extracted wires
+# repair_design plans its buffers on estimated Steiner wires, and left nets whose extracted
+# wires are far heavier untouched (route 5's ECO: a sg13g2_xnor2_1 of lane 1's angle driving
+# rotator gates 240 um away at 3.2 ns against 2.51 ns). Each such net gets a buffer beside its
+# driver that takes all of its loads, a macro's output pin too; a sg13g2_buf_8 drives the
+# heaviest such net in route 5 (954 fF) well inside the limits.
+proc eco_drive_fix {label} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set report $::env(REPORTS_DIR)/eco_drive_$label.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line all name]} {
+            set pins [eco_find_pin $name]
+            if {[llength $pins] == 1} {
+                set net [get_nets -quiet -of_objects $pins]
+                if {[llength $net] == 1 && [get_full_name $net] ni $nets} {
+                    lappend nets [get_full_name $net]
+                }
+            }
+        }
+    }
+    set buffered 0
+    foreach name $nets {
+        set net [get_nets $name]
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} {
+            puts "eco_drive: skip $name, [llength $drivers] drivers"
+            continue
+        }
+        set driver [lindex $drivers 0]
+        set cell [get_cells -of_objects $driver]
+        set master [sta::sta_to_db_inst $cell]
+        if {$master eq "NULL"} {
+            puts "eco_drive: skip $name, no database instance for [get_full_name $cell]"
+            continue
+        }
+        set dbmaster [$master getMaster]
+        if {[$dbmaster isPad] || [string match "eco_drive_*" [$master getName]]
+            || [regexp {clk|clock} $name]} {
+            puts "eco_drive: skip $name, driver [$master getName]"
+            continue
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        if {[llength $loads] == 0} {
+            puts "eco_drive: skip $name, no load"
+            continue
+        }
+        set buffer sg13g2_buf_8
+        set iterm [sta::sta_to_db_pin $driver]
+        lassign [$iterm getAvgXY] ok x y
+        insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_drive_${label}_$buffered -net_name eco_drive_${label}_${buffered}_net
+        incr buffered
+    }
+    puts "eco: $label, [llength $nets] nets over a limit, $buffered drivers buffered"
+}
+
 # Repair on the extracted wires
 # The resizer judges new wires by estimate, so design repair works to 20% inside the limits,
 # which left one deskew net at 2.76 ns against 2.51 ns at the default (route 4's ECO trial).
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 repair_design_helper
+eco_drive_fix design
 # With the placement estimates underneath, repair_timing stopped with GRT-0703 (no route
 # segment at a pin) once it removed buffers; without buffer removal and gate cloning it ran
 # through and took route 5's slow setup WNS from -1.683 to -0.237 ns in the flow's view (test
@@ -137,6 +216,7 @@ eco_report legalized
 # Near the history banks the free sites are few, and route 5's ECO moved a new buffer 257 um.
 # The moved cells' nets are estimated again from their new places.
 repair_design_helper
+eco_drive_fix legalized
 repair_timing_helper -setup
 repair_timing_helper -hold
 legalize_changed
