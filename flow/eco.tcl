@@ -256,9 +256,9 @@ foreach name [dict keys $touched] {
 puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
 
 # Route the double-width clock nets again from scratch
-# The router rerouted 517 of route 5's 582 double-width clock nets in place although the ECO
-# had touched none of them, and left 30 of them in two or three pieces with 81 Min_Area stubs
-# (sign-off run on route 5). Their wires go, so that they are routed whole from their guides
+# In route 5's ECO, 517 of the 582 double-width clock nets came out with other wires than they
+# went in with, and 30 of them in two or three pieces with 81 Min_Area stubs (sign-off run on
+# route 5). Their wires go, so that they are routed whole from their guides
 # as in the first detailed route.
 set ndr_destroyed 0
 foreach net [$block getNets] {
