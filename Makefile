@@ -112,6 +112,17 @@ check-router-markers-bad:
 	grep -q "router report tests/cases/eco/missing.rpt is missing" build/reports/router_markers_missing.log
 	@echo "check-router-markers-bad: the count failed on two markers and on a missing report, as it must"
 
+# Output bus window at the pins against out_clk, from the hand-off database and SPEF, one
+# session a corner
+WINDOW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+.PHONY: output-window
+output-window: $(addprefix output-window-,$(WINDOW_CORNERS))
+output-window-%:
+	mkdir -p build/reports
+	WINDOW_ODB=$(RESULTS)/6_final.odb WINDOW_SPEF=$(HANDOFF)/spef/nokoue_pnc_$*.spef WINDOW_CORNER=$* \
+		WINDOW_OUT=build/reports/output_window_$*.txt openroad -exit -no_init -threads 4 scripts/output_window.tcl
+	grep -q "^latest" build/reports/output_window_$*.txt
+
 # Metal fill, final report and GDS
 finish: eco
 	$(STAGE) finish build/stamps/eco.sha -- \

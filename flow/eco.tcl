@@ -160,20 +160,27 @@ repair_timing_helper -hold
 # corner after 77 buffers). A delay cell goes straight ahead of each such pin where its setup
 # slack can take it.
 # Route 5's ECO left the output framer's hold at +0.034 ns in the flow's view and sign-off read
-# -0.017 ns, so endpoints under 0.05 ns are mended too.
-set ::eco_hold_floor 0.05
+# -0.017 ns; after the second ECO on route 5, sign-off read a BIST address into lane 1's macro
+# at -0.024 ns with 0.034 ns in the flow's view. Endpoints under 0.06 ns are mended. The delay
+# cell adds 0.54 to 0.71 ns at the slow corner on a light load (its Liberty table), so a setup
+# slack of 1.0 ns takes it.
+set ::eco_hold_floor 0.06
+set ::eco_mend_setup 1.0
 set mend_master sg13g2_dlygate4sd3_1
 set mended 0
 for {set round 0} {$round < 3} {incr round} {
     set pins {}
+    set candidates 0
     foreach corner {fast slow} {
         foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::eco_hold_floor -group_path_count 500 -endpoint_path_count 1] {
             set pin [get_property $path endpoint]
-            if {[get_property $pin slack_max] > 1.5 && $pin ni $pins} {
+            incr candidates
+            if {[get_property $pin slack_max] > $::eco_mend_setup && $pin ni $pins} {
                 lappend pins $pin
             }
         }
     }
+    puts "eco: hold mend round $round, $candidates endpoints under $::eco_hold_floor ns, [llength $pins] with setup slack over $::eco_mend_setup ns"
     if {[llength $pins] == 0} {
         break
     }

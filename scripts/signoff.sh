@@ -66,6 +66,7 @@ part sim-mbist "$MAKE" --no-print-directory "${BUILT[@]}" sim-mbist NETLIST="$FI
 part clock-insertion "$MAKE" --no-print-directory "${BUILT[@]}" clock-insertion
 part utilization "$MAKE" --no-print-directory "${BUILT[@]}" utilization
 part signal-layers "$MAKE" --no-print-directory "${BUILT[@]}" check-signal-layers
+part output-window "$MAKE" --no-print-directory "${BUILT[@]}" output-window
 
 # Print the summary
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$LOGS/signoff.log" | tail -1)
