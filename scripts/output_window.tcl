@@ -65,32 +65,26 @@ if {[llength $ports] != 10} {
 }
 
 # For each output, the latest and the earliest change at the pin after the out_clk edge that
-# launched it (clock reconvergence pessimism, at most a few ps here, is left in)
+# launched it, from the setup and hold slacks (clock reconvergence pessimism is left in)
 set handle [open $output w]
 puts $handle "# output_window $corner: port, latest change after out_clk (ns), earliest change after out_clk (ns)"
 set latest -1e9
 set earliest 1e9
 foreach port $ports {
     set name [get_full_name $port]
-    set max_path [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0]
-    set min_path [lindex [find_timing_paths -to $port -path_delay min -group_path_count 1] 0]
-    if {$max_path eq "" || $min_path eq ""} {
+    # Setup: slack = (T + L - 5.0 - 0.3) - arrival, so the latest change after the out_clk edge
+    # at the pin (L) is T - 5.3 - slack. Hold: slack = arrival - (L + 0.0 + 0.05), so the
+    # earliest change is slack + 0.05. T is 10 ns; 5.0 and 0.0 ns are the output delays, 0.3
+    # and 0.05 ns the uncertainties of the func constraints.
+    set setup [get_property [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -to $port -path_delay min -group_path_count 1] 0] slack]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
         fail "no timed path to $name"
     }
-    foreach kind {max min} path [list $max_path $min_path] {
-        set arrival [get_property $path arrival]
-        set required [get_property $path required]
-        set slack [get_property $path slack]
-        # The check's capture edge is the out_clk edge at the pin, moved by the output delay
-        # (5.0 ns setup, 0 hold) and the uncertainty (0.3 setup, 0.05 hold)
-        if {$kind eq "max"} {
-            set clock_edge [expr {$required + 5.0 + 0.3 - 10.0}]
-        } else {
-            set clock_edge [expr {$required - 0.0 - 0.05}]
-        }
-        set change($kind) [expr {$arrival - $clock_edge}]
-        set slacks($kind) $slack
-    }
+    set change(max) [expr {10.0 - 5.0 - 0.3 - $setup}]
+    set change(min) [expr {$hold + 0.0 + 0.05}]
+    set slacks(max) $setup
+    set slacks(min) $hold
     puts $handle [format "%s %.3f %.3f setup_slack %.3f hold_slack %.3f" $name $change(max) $change(min) $slacks(max) $slacks(min)]
     set latest [expr {max($latest, $change(max))}]
     set earliest [expr {min($earliest, $change(min))}]
