@@ -297,8 +297,13 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     eco_detailed_route
 }
 
+source $::env(ECO_SCRIPTS)/router_markers.tcl
+
 # Route the nets of any marker left again from their guides
-# Route 4's ECO trial left one Metal5 short between a history write bit and a repair net.
+# Route 4's ECO trial left one Metal5 short between a history write bit and a repair net. In
+# route 6's ECO two Metal5 shorts outlived the antenna rounds, and routing only their own nets
+# again gave three: the later rounds also free the wires of every net whose pins span the
+# marker's neighbourhood, so that the router can move the neighbours out of the way.
 proc marker_nets {report} {
     set nets {}
     set file [open $report]
@@ -312,22 +317,77 @@ proc marker_nets {report} {
     close $file
     return $nets
 }
-for {set round 0} {$round < 2} {incr round} {
-    set nets [marker_nets $::env(REPORTS_DIR)/eco_route_drc.rpt]
+# Marker boxes in database units: {xmin ymin xmax ymax} each
+proc marker_boxes {report} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set boxes {}
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set number {[-+]?[0-9]+(?:\.[0-9]*)?}
+    set pattern "bbox = \\(\\s*($number),\\s*($number)\\s*\\) - \\(\\s*($number),\\s*($number)\\s*\\)"
+    foreach {all x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+        lappend boxes [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                           [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    }
+    if {[llength $boxes] != [regexp -all -line {^\s*violation type} $text]} {
+        error "eco: [llength $boxes] marker boxes read for [regexp -all -line {^\s*violation type} $text] markers in $report"
+    }
+    return $boxes
+}
+# Routed signal nets whose pins' box comes within margin (um) of a marker box
+proc nets_near {boxes margin} {
+    global block
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set m [expr {round($margin * $dbu)}]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set bb [$net getTermBBox]
+        set nx1 [$bb xMin]
+        set ny1 [$bb yMin]
+        set nx2 [$bb xMax]
+        set ny2 [$bb yMax]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {$nx1 <= $x2 + $m && $nx2 >= $x1 - $m && $ny1 <= $y2 + $m && $ny2 >= $y1 - $m} {
+                lappend nets [$net getName]
+                break
+            }
+        }
+    }
+    return $nets
+}
+set near_margins {0 0 5 15}
+for {set round 0} {$round < [llength $near_margins]} {incr round} {
+    set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+    set nets [marker_nets $report]
     if {[llength $nets] == 0} {
         break
     }
+    set margin [lindex $near_margins $round]
+    if {$margin > 0} {
+        foreach name [nets_near [marker_boxes $report] $margin] {
+            if {$name ni $nets} {
+                lappend nets $name
+            }
+        }
+    }
+    set destroyed 0
     foreach name $nets {
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr destroyed
         }
     }
-    puts "eco: routing [llength $nets] nets of the remaining markers again"
+    puts "eco: round [expr {$round + 1}], [router_markers $report] markers, routing $destroyed nets\
+          within $margin um of them again"
     eco_detailed_route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-source $::env(ECO_SCRIPTS)/router_markers.tcl
 set markers [router_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]
 if {$markers > 0} {
     error "eco: the router left $markers markers ($::env(REPORTS_DIR)/eco_route_drc.rpt)"
