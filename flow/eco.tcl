@@ -161,10 +161,10 @@ repair_timing_helper -hold
 # slack can take it.
 # Route 5's ECO left the output framer's hold at +0.034 ns in the flow's view and sign-off read
 # -0.017 ns; after the second ECO on route 5, sign-off read a BIST address into lane 1's macro
-# at -0.024 ns with 0.034 ns in the flow's view. Endpoints under 0.06 ns are mended. The delay
-# cell adds 0.54 to 0.71 ns at the slow corner on a light load (its Liberty table), so a setup
-# slack of 1.0 ns takes it.
-set ::eco_hold_floor 0.06
+# at -0.024 ns with 0.034 ns in the flow's view, a gap of 0.058 ns. Endpoints under 0.1 ns are
+# mended. The delay cell adds 0.54 to 0.71 ns at the slow corner on a light load (its Liberty
+# table), so a setup slack of 1.0 ns takes it.
+set ::eco_hold_floor 0.1
 set ::eco_mend_setup 1.0
 set mend_master sg13g2_dlygate4sd3_1
 set mended 0
