@@ -291,6 +291,26 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - 0 DRC, 81 router (sI)
      - 58.4%
      - ECO routing left 30 trunk nets partly connected; SIGNOFF FAIL
+   * - route-5e (eco-1)
+     - 98f01ec (route-5's routed database)
+     - GDS, ECO again
+     - -0.183 (func)
+     - -0.183 (flow)
+     - passes / -0.024 (all modes)
+     - 45
+     - 0 DRC, 0 router (sJ)
+     -
+     - LVS, DRC, parasitics pass; SIGNOFF FAIL on slack (``signoff-6.rst``)
+   * - route-6
+     - ef25daf
+     - ECO route
+     - -0.158 (flow)
+     -
+     - +0.100 fast (flow)
+     - 39
+     - 2 (router)
+     -
+     - two Metal5 shorts left by the ECO's routing; stage stopped, no sign-off run
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, ``place.png`` the placed chip of ci-4,
 ``route.png`` the routed chip of route-1, ``route-2.png`` that of route-2, and ``route-4.png`` and
