@@ -295,7 +295,7 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - 98f01ec (route-5's routed database)
      - GDS, ECO again
      - -0.183 (func)
-     - -0.183 (flow)
+     - -0.184 (flow)
      - passes / -0.024 (all modes)
      - 45
      - 0 DRC, 0 router (sJ)
