@@ -86,6 +86,18 @@ proc eco_find_pin {name} {
 proc eco_drive_fix {label} {
     global block
     set dbu [$block getDbUnitsPerMicron]
+    # Macro outlines, which a net to be buffered must not touch: over the macros and at their pin
+    # edges only Metal5 is free between the macro grid's stripes, and the new nets that this fix
+    # routed there ended in Metal5 shorts that no reroute mended (route 6 and route 7: history
+    # bank 3's read data bit 47 from its pin edge; route 5 with this fix: a rotator net over
+    # lane 1's memory)
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set report $::env(REPORTS_DIR)/eco_drive_$label.rpt
     report_check_types -max_slew -max_capacitance -violators > $report
     set file [open $report]
@@ -122,6 +134,22 @@ proc eco_drive_fix {label} {
         if {[$dbmaster isPad] || [string match "eco_drive_*" [$master getName]]
             || [regexp {clk|clock} $name]} {
             puts "eco_drive: skip $name, driver [$master getName]"
+            continue
+        }
+        set dbnet [sta::sta_to_db_net $net]
+        set touches 0
+        if {$dbnet ne "NULL"} {
+            set bb [$dbnet getTermBBox]
+            foreach box $macros {
+                lassign $box x1 y1 x2 y2
+                if {[$bb xMin] <= $x2 && [$bb xMax] >= $x1 && [$bb yMin] <= $y2 && [$bb yMax] >= $y1} {
+                    set touches 1
+                    break
+                }
+            }
+        }
+        if {$dbnet eq "NULL" || $touches} {
+            puts "eco_drive: skip $name, its pins reach over or onto a macro"
             continue
         }
         set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
