@@ -311,6 +311,17 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - 2 (router)
      -
      - two Metal5 shorts left by the ECO's routing; stage stopped, no sign-off run
+   * - route-7
+     - 0f22fbd (clean clone, ``make signoff``)
+     - ECO route
+     - -0.158 (flow; clk_core +0.008)
+     - -0.158 (flow)
+     - +0.216 / +0.100 (flow)
+     - 39
+     - 2 (router)
+     -
+     - release attempt; two Metal5 shorts at history bank 3's pin edge stopped the ECO, no
+       sign-off run (``route-7.rst``)
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, ``place.png`` the placed chip of ci-4,
 ``route.png`` the routed chip of route-1, ``route-2.png`` that of route-2, and ``route-4.png`` and
