@@ -418,7 +418,11 @@ for {set round 0} {$round < [llength $near_margins]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 set markers [router_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]
 if {$markers > 0} {
-    error "eco: the router left $markers markers ($::env(REPORTS_DIR)/eco_route_drc.rpt)"
+    # Keep the routed database under a name of its own, so that a repair of the markers can start
+    # from it without the stage's hour; the stage's own output is not written.
+    write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_markers.odb
+    error "eco: the router left $markers markers ($::env(REPORTS_DIR)/eco_route_drc.rpt),\
+           database kept as $::env(ECO_OUTPUT)_markers.odb"
 }
 puts "eco: the router left no marker"
 
