@@ -581,8 +581,11 @@ In func and mbist the ADC sinks are clocked from ``adc_clk`` through their own s
 their insertion must let the ADC capture meet the pin window at both corners. In shift and
 capture the ``clock_mux`` at the root of that tree (select = ``test_mode``) gives them clk_core
 from a point on the trunk, and their insertion from the ``clk_core`` pad must lie within the core
-leaves' skew target. The measured insertion of the ADC sinks in each mode will be entered here
-from the clock tree run.
+leaves' skew target. Measured by ``scripts/clock_insertion.tcl`` at the slow corner: on route-5's
+routed database, in shift and capture the ADC sinks lie 2.951 to 3.122 ns from the ``clk_core``
+pad (0.171 ns apart), inside the core leaves' 2.919 to 3.430 ns; on route-5e's final database
+(the own checks of sign-off run sJ), in func and mbist they lie 1.856 to 2.027 ns from the
+``adc_clk`` pad, and 0.171 ns apart in shift.
 
 
 Resets
