@@ -73,12 +73,17 @@ The two markers left::
         srcs: net:u_core/u_phase_history/bank\[3\].u_memory/macro_read_data\[47\] net:u_core/net7159
         bbox = (1912.0000, 2139.3800) - (1912.2000, 2139.5800) on Layer Metal5
 
-Both lie at the pin edge of history bank 3, where the macro grid's via stacks leave Metal5 almost
-without a track (``flow/global_route_layers.tcl``). The read-data net was not buffered by the
-ECO's driver fix. Routing the three nets again from their guides, and then also every net whose
+Both lie over history bank 3 (outline x 1804.8 to 2141.3 um, y 1935.4 to 2719.8 um), where only
+Metal5 is free and the macro grid's via stacks take about half of its tracks
+(``flow/global_route_layers.tcl``). A query of the routed database before the ECO shows why the
+read-data net is there: it runs from the macro's ``A_DOUT[47]`` at (1804.9, 2126.0) on the
+bank's west edge to the repair buffer ``wire12795`` at (2114.4, 1920.2) beyond its southeast
+corner, so it crosses the bank. The ECO's driver fix did not buffer it; the net was routed again
+because a cell on it changed. Routing the three nets again from their guides, and then also every net whose
 pins come within 5 um and 15 um, left the same two shorts each time. The rerouted nets keep their
 global-route guides, which hold them in the same crowded gcells; giving those nets a new global
-route, or keeping the ECO's routes out of the pin edges, has not been tried.
+route, keeping the wires of nets that cross a macro, or placing such repair buffers on the
+macro's pin side, has not been tried.
 
 Where the flow's view stood
 ---------------------------
@@ -101,3 +106,11 @@ The same ECO on route 5's routed database (a working tree with route 5's tree sc
 marker rounds and the 0.1 ns hold floor of commit db501dc) also kept a Metal5 short through three
 marker rounds, between ``u_core/u_increment_delay/net5228`` and a net of the driver fix
 over lane 1's memory at (1588.24, 765.98). That run was stopped during its fourth round.
+
+Commit f16ade4 keeps the driver fix off every net whose pins reach over or onto a macro. Run on
+route 7's routed database (stages kept by content from route 7, the ECO and later stages run
+again), its repair left 71 slew, capacitance and fanout violations in the flow's view (31 with
+the fix), with the same -0.158 ns and +0.100 ns, and its routing left four Metal5 shorts after
+the antenna rounds, all between the same ``macro_read_data[47]`` and nets over bank 3. Its marker
+rounds were still running when this record was written and the run was stopped with the
+session.
