@@ -78,8 +78,8 @@ Metal5 is free and the macro grid's via stacks take about half of its tracks
 (``flow/global_route_layers.tcl``). A query of the routed database before the ECO shows why the
 read-data net is there: it runs from the macro's ``A_DOUT[47]`` at (1804.9, 2126.0) on the
 bank's west edge to the repair buffer ``wire12795`` at (2114.4, 1920.2) beyond its southeast
-corner, so it crosses the bank. The ECO's driver fix did not buffer it; the net was routed again
-because a cell on it changed. Routing the three nets again from their guides, and then also every net whose
+corner, so it crosses the bank. The ECO's driver fix did not buffer it; whether the ECO's repair
+changed a cell on it was not checked, and the marker rounds routed it again with the others. Routing the three nets again from their guides, and then also every net whose
 pins come within 5 um and 15 um, left the same two shorts each time. The rerouted nets keep their
 global-route guides, which hold them in the same crowded gcells; giving those nets a new global
 route, keeping the wires of nets that cross a macro, or placing such repair buffers on the
