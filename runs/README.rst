@@ -320,7 +320,7 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - 39
      - 2 (router)
      -
-     - release attempt; two Metal5 shorts at history bank 3's pin edge stopped the ECO, no
+     - release attempt; two Metal5 shorts over history bank 3 stopped the ECO, no
        sign-off run (``route-7.rst``)
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, ``place.png`` the placed chip of ci-4,
