@@ -86,11 +86,10 @@ proc eco_find_pin {name} {
 proc eco_drive_fix {label} {
     global block
     set dbu [$block getDbUnitsPerMicron]
-    # Macro outlines, which a net to be buffered must not touch: over the macros and at their pin
-    # edges only Metal5 is free between the macro grid's stripes, and the new nets that this fix
-    # routed there ended in Metal5 shorts that no reroute mended (route 6 and route 7: history
-    # bank 3's read data bit 47 from its pin edge; route 5 with this fix: a rotator net over
-    # lane 1's memory)
+    # Macro outlines, which a net to be buffered must not touch: over the macros only Metal5 is
+    # free between the macro grid's stripes. On route 5's routed database a net of this fix over
+    # lane 1's memory ended in a Metal5 short that no reroute mended. Route 7's two shorts over
+    # history bank 3 (read data bit 47) were not on a net of this fix and stayed without it.
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
