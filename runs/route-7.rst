@@ -111,6 +111,6 @@ Commit f16ade4 keeps the driver fix off every net whose pins reach over or onto 
 route 7's routed database (stages kept by content from route 7, the ECO and later stages run
 again), its repair left 71 slew, capacitance and fanout violations in the flow's view (31 with
 the fix), with the same -0.158 ns and +0.100 ns, and its routing left four Metal5 shorts after
-the antenna rounds, all between the same ``macro_read_data[47]`` and nets over bank 3. Its marker
-rounds were still running when this record was written and the run was stopped with the
+the antenna rounds, all between the same ``macro_read_data[47]`` and nets over bank 3. Its first
+marker round left four; the later rounds were still running when the run was stopped with the
 session.
