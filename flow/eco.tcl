@@ -16,6 +16,33 @@ set block [ord::get_db_block]
 # estimates underneath). Without a source the resizer judged new nets by wire load models
 # (EST-0027) and put a sg13g2_buf_1 on 954 fF in route 5's ECO.
 remove_fillers
+
+# Keep the incremental global route off the macros
+# Over a macro only Metal5 is free for signals (Metal2 to Metal4 are the macro's own), so two
+# nets that cross there meet on one layer, where neither can pass the other. The first detailed
+# route untangles them with every wire free; the ECO's router moves only the nets that it routes
+# again, and in route 6 and route 7 it left Metal5 shorts over history bank 3 that no reroute
+# mended: the read-data net from A_DOUT[47] on the bank's west edge, given a new global route
+# across the bank to its repair buffer, met two nets that already crossed it. Metal5 over each
+# macro, less 10 um (about one and a half gcells) at each edge, where its pins are reached,, takes no new global
+# route here; the nets that the ECO leaves alone keep their wires over the macros.
+set eco_dbu [$block getDbUnitsPerMicron]
+set eco_inset [expr {10 * $eco_dbu}]
+set eco_macros 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list \
+            [expr {double([$box xMin] + $eco_inset) / $eco_dbu}] [expr {double([$box yMin] + $eco_inset) / $eco_dbu}] \
+            [expr {double([$box xMax] - $eco_inset) / $eco_dbu}] [expr {double([$box yMax] - $eco_inset) / $eco_dbu}]] \
+            -layer Metal5 -adjustment 1.0
+        incr eco_macros
+    }
+}
+if {$eco_macros == 0} {
+    error "eco: no macro found to close to the incremental global route"
+}
+puts "eco: Metal5 over $eco_macros macros closed to the incremental global route"
 global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
@@ -86,17 +113,6 @@ proc eco_find_pin {name} {
 proc eco_drive_fix {label} {
     global block
     set dbu [$block getDbUnitsPerMicron]
-    # Macro outlines, which a net to be buffered must not touch: over the macros only Metal5 is
-    # free between the macro grid's stripes. On route 5's routed database a net of this fix over
-    # lane 1's memory ended in a Metal5 short that no reroute mended. Route 7's two shorts over
-    # history bank 3 (read data bit 47) were not on a net of this fix and stayed without it.
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
     set report $::env(REPORTS_DIR)/eco_drive_$label.rpt
     report_check_types -max_slew -max_capacitance -violators > $report
     set file [open $report]
@@ -133,22 +149,6 @@ proc eco_drive_fix {label} {
         if {[$dbmaster isPad] || [string match "eco_drive_*" [$master getName]]
             || [regexp {clk|clock} $name]} {
             puts "eco_drive: skip $name, driver [$master getName]"
-            continue
-        }
-        set dbnet [sta::sta_to_db_net $net]
-        set touches 0
-        if {$dbnet ne "NULL"} {
-            set bb [$dbnet getTermBBox]
-            foreach box $macros {
-                lassign $box x1 y1 x2 y2
-                if {[$bb xMin] <= $x2 && [$bb xMax] >= $x1 && [$bb yMin] <= $y2 && [$bb yMax] >= $y1} {
-                    set touches 1
-                    break
-                }
-            }
-        }
-        if {$dbnet eq "NULL" || $touches} {
-            puts "eco_drive: skip $name, its pins reach over or onto a macro"
             continue
         }
         set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
@@ -328,9 +328,11 @@ source $::env(ECO_SCRIPTS)/router_markers.tcl
 
 # Route the nets of any marker left again from their guides
 # Route 4's ECO trial left one Metal5 short between a history write bit and a repair net. In
-# route 6's ECO two Metal5 shorts outlived the antenna rounds, and routing only their own nets
-# again gave three: the later rounds also free the wires of every net whose pins span the
-# marker's neighbourhood, so that the router can move the neighbours out of the way.
+# route 6's ECO two Metal5 shorts over history bank 3 outlived the antenna rounds, and routing
+# their own nets again, then every net whose pins came within 5 and 15 um, left them (route 7).
+# Over a macro the router can only move a net aside on Metal5 when the nets that it meets there
+# are free too, so the later rounds free the wires of every net whose pins come within 15 um of
+# the macro under the marker (a marker away from the macros frees the nets within 15 um of it).
 proc marker_nets {report} {
     set nets {}
     set file [open $report]
@@ -387,7 +389,33 @@ proc nets_near {boxes margin} {
     }
     return $nets
 }
-set near_margins {0 0 5 15}
+# Routed signal nets whose pins' box comes within 15 um of a macro that lies under or within
+# 15 um of a marker box; the nets near the markers where no macro is
+proc nets_over_macros {boxes} {
+    global block
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set m [expr {round(15 * $dbu)}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set b [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {[$b xMin] <= $x2 + $m && [$b xMax] >= $x1 - $m && [$b yMin] <= $y2 + $m && [$b yMax] >= $y1 - $m} {
+                lappend macros [list [expr {[$b xMin] - $m}] [expr {[$b yMin] - $m}] [expr {[$b xMax] + $m}] [expr {[$b yMax] + $m}]]
+                puts "eco: marker at macro [$inst getName]"
+                break
+            }
+        }
+    }
+    if {[llength $macros] == 0} {
+        return [nets_near $boxes 15]
+    }
+    return [nets_near $macros 0]
+}
+set near_margins {0 macro macro}
 for {set round 0} {$round < [llength $near_margins]} {incr round} {
     set report $::env(REPORTS_DIR)/eco_route_drc.rpt
     set nets [marker_nets $report]
@@ -395,11 +423,16 @@ for {set round 0} {$round < [llength $near_margins]} {incr round} {
         break
     }
     set margin [lindex $near_margins $round]
-    if {$margin > 0} {
-        foreach name [nets_near [marker_boxes $report] $margin] {
-            if {$name ni $nets} {
-                lappend nets $name
-            }
+    if {$margin eq "macro"} {
+        set more [nets_over_macros [marker_boxes $report]]
+    } elseif {$margin > 0} {
+        set more [nets_near [marker_boxes $report] $margin]
+    } else {
+        set more {}
+    }
+    foreach name $more {
+        if {$name ni $nets} {
+            lappend nets $name
         }
     }
     set destroyed 0
@@ -410,8 +443,12 @@ for {set round 0} {$round < [llength $near_margins]} {incr round} {
             incr destroyed
         }
     }
-    puts "eco: round [expr {$round + 1}], [router_markers $report] markers, routing $destroyed nets\
-          within $margin um of them again"
+    if {$margin eq "macro"} {
+        set where "over or beside their macro"
+    } else {
+        set where "within $margin um of them"
+    }
+    puts "eco: round [expr {$round + 1}], [router_markers $report] markers, routing $destroyed nets $where again"
     eco_detailed_route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
