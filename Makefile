@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/nokoue_pnc.toml
 FLOORPLAN_HOOKS := flow/floorplan_size.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl \
 	flow/rows.tcl flow/tracks.tcl flow/scan_replace.tcl
 
-.PHONY: all cases model-check bench-design synth floorplan global-place place cts global-route route eco finish \
+.PHONY: all cases model-check bench-design synth floorplan global-place place cts global-route route eco eco2 finish \
 	check-floorplan \
 	check-floorplan-bad timing-place check-timing-place check-timing-bad scan-chains check-scan-bad sim-mbist sim-reset picture-place cell-counts early ci clean
 
@@ -77,7 +77,7 @@ global-route: cts
 		$(ORFS) do-5_1_grt
 
 # Detailed routing and fill cells
-# The routed database is kept as 5_route_routed, which the ECO reads; the ECO writes 5_route.
+# The routed database is kept as 5_route_routed, which the ECO reads; its second pass writes 5_route.
 route: global-route
 	$(STAGE) route build/stamps/global_route.sha -- \
 		sh -c '$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
@@ -85,22 +85,32 @@ route: global-route
 			cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_routed.sdc'
 
 # Post-route ECO: design, setup and hold repair on extracted parasitics, then incremental
-# global and detailed routing
+# global and detailed routing, in two passes
 # Each corner's parasitics are extracted in a session of its own, and the ECO session never
 # extracts, since extraction drops the router's patches from the database it writes.
+# The first pass judges the nets that it adds or changes by placement estimates, which read
+# light: on route 7 its view gave clk_core +0.008 ns and fast hold +0.100 ns, and sign-off
+# read -0.328 ns on a fanout chain that the pass had buffered and -0.022 ns behind a wire buffer
+# that it had added (run sK). The second pass repairs the first pass's database on its own
+# extracted parasitics, so that only its own few changes are estimated.
 ECO := build/eco
-ECO_SPEF = VIEW_KIND=spef VIEW_ODB=$(RESULTS)/5_route_routed.odb VIEW_CORNER=$(1) \
-	VIEW_OUT=$(ECO)/5_route_routed_$(1).spef $(WRITE_VIEW) > $(ECO)/spef_$(1).log 2>&1
+# ECO_PASS(input database, output database, log stem)
+ECO_SPEF = VIEW_KIND=spef VIEW_ODB=$(RESULTS)/$(2).odb VIEW_CORNER=$(1) \
+	VIEW_OUT=$(ECO)/$(2)_$(1).spef $(WRITE_VIEW) > $(ECO)/spef_$(2)_$(1).log 2>&1
+ECO_PASS = mkdir -p $(ECO) && \
+	{ $(call ECO_SPEF,slow_1p08V_125C,$(1)) & $(call ECO_SPEF,fast_1p32V_m40C,$(1)) & wait; } && \
+	test -s $(ECO)/$(1)_slow_1p08V_125C.spef && test -s $(ECO)/$(1)_fast_1p32V_m40C.spef && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_INPUT=$(1) ECO_OUTPUT=$(2) \
+		ECO_SCRIPTS=$(CURDIR)/scripts \
+		ECO_SPEF_SLOW=$(CURDIR)/$(ECO)/$(1)_slow_1p08V_125C.spef \
+		ECO_SPEF_FAST=$(CURDIR)/$(ECO)/$(1)_fast_1p32V_m40C.spef && \
+	grep -q "^eco: wrote $(2).odb" build/flow/logs/ihp-sg13g2/nokoue_pnc/base/$(3).log
 eco: route
 	$(STAGE) eco build/stamps/route.sha flow/eco.tcl scripts/write_views.tcl scripts/router_markers.tcl -- \
-		sh -c 'mkdir -p $(ECO) && \
-			{ $(call ECO_SPEF,slow_1p08V_125C) & $(call ECO_SPEF,fast_1p32V_m40C) & wait; } && \
-			test -s $(ECO)/5_route_routed_slow_1p08V_125C.spef && test -s $(ECO)/5_route_routed_fast_1p32V_m40C.spef && \
-			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_route_routed ECO_OUTPUT=5_route \
-				ECO_SCRIPTS=$(CURDIR)/scripts \
-				ECO_SPEF_SLOW=$(CURDIR)/$(ECO)/5_route_routed_slow_1p08V_125C.spef \
-				ECO_SPEF_FAST=$(CURDIR)/$(ECO)/5_route_routed_fast_1p32V_m40C.spef && \
-			grep -q "^eco: wrote 5_route.odb" build/flow/logs/ihp-sg13g2/nokoue_pnc/base/5_4_eco.log'
+		sh -c '$(call ECO_PASS,5_route_routed,5_route_eco1,5_4_eco)'
+eco2: eco
+	$(STAGE) eco2 build/stamps/eco.sha -- \
+		sh -c '$(call ECO_PASS,5_route_eco1,5_route,5_5_eco2)'
 
 # The ECO stops on any marker that its router leaves: see the count fail on a report with two
 .PHONY: check-router-markers-bad
@@ -124,8 +134,8 @@ output-window-%:
 	grep -q "^latest" build/reports/output_window_$*.txt
 
 # Metal fill, final report and GDS
-finish: eco
-	$(STAGE) finish build/stamps/eco.sha -- \
+finish: eco2
+	$(STAGE) finish build/stamps/eco2.sha -- \
 		$(ORFS) do-finish
 
 # Final GDS, then the seal ring and fill that sign-off reads
