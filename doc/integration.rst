@@ -165,11 +165,11 @@ interface's pin timing reaches your device intact. The load on each line must no
 
 Measured window. ``make output-window`` reads the layout's extracted parasitics, one corner a
 session, and gives the time at which the bus changes after the rising edge of ``out_clk`` at the
-pins, with 5 pF on every output. On route-5e (sign-off run sJ) the earliest change was 0.271 ns
-after the edge (fast corner) and the latest 3.387 ns (slow corner). A byte is therefore stable
-from 3.387 ns after one edge to 0.271 ns after the next: your device sees at least 6.61 ns of
-setup before the edge that samples it and 0.27 ns of hold after it, less the skew of your board
-traces.
+pins, with 5 pF on every output. On route-7f (the own checks of sign-off run sL) the earliest
+change was 0.267 ns after the edge (fast corner) and the latest 3.360 ns (slow corner). A byte is
+therefore stable from 3.360 ns after one edge to 0.267 ns after the next: your device sees at
+least 6.64 ns of setup before the edge that samples it and 0.26 ns of hold after it, less the
+skew of your board traces.
 
 A frame starts at the byte with ``out_frame`` = 1 and has 1,024 bytes while ``out_valid`` stays
 1. If ``out_valid`` falls before the frame is complete, the chip aborted it (core reset or BIST

@@ -583,9 +583,11 @@ capture the ``clock_mux`` at the root of that tree (select = ``test_mode``) give
 from a point on the trunk, and their insertion from the ``clk_core`` pad must lie within the core
 leaves' skew target. Measured by ``scripts/clock_insertion.tcl`` at the slow corner: on route-5's
 routed database, in shift and capture the ADC sinks lie 2.951 to 3.122 ns from the ``clk_core``
-pad (0.171 ns apart), inside the core leaves' 2.919 to 3.430 ns; on route-5e's final database
-(the own checks of sign-off run sJ), in func and mbist they lie 1.856 to 2.027 ns from the
-``adc_clk`` pad, and 0.171 ns apart in shift.
+pad (0.171 ns apart), inside the core leaves' 2.919 to 3.430 ns. On route-7f's final database
+(the own checks of sign-off run sL), in shift and capture they lie 3.026 to 3.129 ns from the
+``clk_core`` pad (0.102 ns apart), inside the core leaves' 2.949 to 3.592 ns, whose latest end
+misses the 3.5 ns target; in func and mbist they lie 1.853 to 1.955 ns from the ``adc_clk``
+pad.
 
 
 Resets
