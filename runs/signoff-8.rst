@@ -128,8 +128,13 @@ What is left
 * The routing tool row (56 bond-pad ports), which the command cannot judge otherwise; the
   project's signal-layer check stands in and passes.
 * The insertion and skew target at the slow corner. The latest sinks sit behind 0.738 ns of
-  the tree's balance delays, the earliest behind a 0.600 ns tap. Why route 7's tree (the
-  120 um leaf spans of commit 6f7677f) ends later than route-5e's (3.448 ns, skew 0.531 ns) was
-  not traced stage by stage. The ECO keeps the tree's cells, so the fix is a tree stage that
-  balances to a lower target, with a rebuild from the tree onward, which was not run.
+  the tree's balance delays, the earliest behind a 0.600 ns tap. The tree stage balanced every
+  tap and clock gate to 3.532 ns in its placement-estimate view (route 7's tree log: taps at
+  3.350 to 3.530 ns, gates at 3.333 to 3.530 ns after four passes), so the miss comes from the
+  gap between those estimates and the extracted wires, not from the target. Against route 5's
+  reading of its routed database (``route-5.rst``: latest 3.430 ns with distribution 0.774 ns
+  and balance delays 0.639 ns), the latest branch now has 0.873 and 0.738 ns. Which wires grew
+  was not traced further. The ECO keeps the tree's cells, so the fix is a tree stage that
+  balances with margin under 3.5 ns (or on wires nearer the routed ones), with a rebuild from
+  the tree onward, which was not run.
 * A release run from a clean checkout.
