@@ -130,8 +130,10 @@ What is left
 * The insertion and skew target at the slow corner. The latest sinks sit behind 0.738 ns of
   the tree's balance delays, the earliest behind a 0.600 ns tap. The tree stage balanced every
   tap and clock gate to 3.532 ns in its placement-estimate view (route 7's tree log: taps at
-  3.350 to 3.530 ns, gates at 3.333 to 3.530 ns after four passes), so the miss comes from the
-  gap between those estimates and the extracted wires, not from the target. Against route 5's
+  3.350 to 3.530 ns, gates at 3.333 to 3.530 ns after four passes): the stage delays every
+  branch to the latest tap, and that target already stood over 3.5 ns, with nothing in the
+  stage that holds it under the insertion limit; the extracted wires then read 0.06 ns later
+  still. Against route 5's
   reading of its routed database (``route-5.rst``: latest 3.430 ns with distribution 0.774 ns
   and balance delays 0.639 ns), the latest branch now has 0.873 and 0.738 ns. Which wires grew
   was not traced further. The ECO keeps the tree's cells, so the fix is a tree stage that
