@@ -527,11 +527,13 @@ A drooping supply slows the logic, so an at-speed capture on it can fail a good 
 delay fault pass (*Using Variable VDD for Delay Fault Detection and Tolerance Improvement in CMOS
 Digital Systems*, section 5.2.2).
 
-The table gives each test mode beside the functional workload on the route-4 database
+The table gives each test mode beside the functional workload on the route-7f database
 (``6_final.odb``). The sign-off power and ir checks read every mode with its own constraints, at
 the typical corner (1.20 V, 25 C) with extracted parasitics. The activity comes from a netlist
 simulation of the mode without cell delays, so glitches are left out. The functional row is the
-whole sign-off run sH (commit 332e5d3), and the test modes are run test-power-1 (commit c396bd5).
+whole sign-off run sL (commit 0aa41d3), and the test modes are run test-power-2 (``make
+test-power`` in the same working tree, on the same database). Run test-power-1 on route 4 gave
+power within 8% of these (``runs/test-power.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -546,55 +548,55 @@ whole sign-off run sH (commit 332e5d3), and the test modes are run test-power-1 
      - Run
    * - function
      - the bench's full-range sweep with all lanes
-     - 147.7
-     - 0.706% (8.48 mV)
-     - 0.540% (6.48 mV)
-     - 0.883% / 0.675%
-     - sH
+     - 147.0
+     - 0.711% (8.53 mV)
+     - 0.529% (6.34 mV)
+     - 0.888% / 0.661%
+     - sL
    * - scan shift
      - 2,049 shift cycles at 25 MHz of random bits, after the chains are full
-     - 67.1
-     - 0.299% (3.59 mV)
-     - 0.218% (2.61 mV)
-     - 0.374% / 0.272%
-     - test-power-1
+     - 67.3
+     - 0.300% (3.60 mV)
+     - 0.221% (2.66 mV)
+     - 0.375% / 0.277%
+     - test-power-2
    * - at-speed capture, random load
-     - the launch and capture cycles at 100 MHz, 50.6% of the scan flops change
-     - 194.6
-     - 0.870% (10.44 mV)
-     - 0.656% (7.87 mV)
-     - 1.088% / 0.820%
-     - test-power-1
+     - the launch and capture cycles at 100 MHz, 50.5% of the scan flops change
+     - 181.5
+     - 0.789% (9.46 mV)
+     - 0.578% (6.94 mV)
+     - 0.986% / 0.723%
+     - test-power-2
    * - at-speed capture, zero load
-     - the same cycles after a load of zeros, 2.6% of the scan flops change
-     - 115.1
-     - 0.529% (6.35 mV)
-     - 0.402% (4.83 mV)
-     - 0.661% / 0.503%
-     - test-power-1
+     - the same cycles after a load of zeros, 2.7% of the scan flops change
+     - 111.9
+     - 0.522% (6.27 mV)
+     - 0.395% (4.74 mV)
+     - 0.653% / 0.494%
+     - test-power-2
    * - memory BIST
      - 192.4 us of the run on all nine macros, started through the TAP
-     - 154.2
-     - 0.677% (8.12 mV)
-     - 0.499% (5.99 mV)
-     - 0.846% / 0.624%
-     - test-power-1
+     - 153.0
+     - 0.664% (7.96 mV)
+     - 0.493% (5.91 mV)
+     - 0.829% / 0.616%
+     - test-power-2
 
 Every mode stays within the limit. Shift and memory BIST drop less than function. Memory BIST
-takes 4% more power than function, because the macros draw 40.0 mW against 20.4 mW, but its worst
-drop is lower.
+takes 4% more power than function, because the macros draw 40.0 mW, against 20.4 mW in the
+functional workload, but its worst drop is lower.
 
 At-speed capture after a random load drops more than function. Its drop rises with the share of
 scan flops whose captured value differs from the loaded one. On the line through the two capture
-rows it rises by 0.71% on VDD and 0.53% on VSS from no flop changing to every flop changing. Along that line a
-pattern that changes every scan flop would drop 1.22% on VDD and 0.92% on VSS, which is 1.53% and
-1.15% at 1.25 times the power. The 2% limit therefore sets no bound on capture activity. To keep
-capture at or below the functional drop, change at most about 27% of the scan flops in a pattern,
-for example with a zero or repeat fill of the bits that the pattern does not need. These
-capture limits are estimates from two points.
+rows it rises by 0.56% on VDD and 0.38% on VSS from no flop changing to every flop changing.
+Along that line a pattern that changes every scan flop would drop 1.06% on VDD and 0.77% on VSS,
+which is 1.33% and 0.96% at 1.25 times the power. The 2% limit therefore sets no bound on
+capture activity. To keep capture at or below the functional drop, change at most about 36% of
+the scan flops in a pattern, for example with a zero or repeat fill of the bits that the pattern
+does not need. These capture limits are estimates from two points.
 
 Shift power scales with the shift rate, so its drop is about 0.30% times the rate over 25 MHz
-(estimate). The drop would reach the limit near 134 MHz and the functional drop near 59 MHz, so
+(estimate). The drop would reach the limit near 133 MHz and the functional drop near 59 MHz, so
 the shift rate is bound by the constraints' 25 MHz and not by the supply.
 
 These are static drops at the mean current of each window. The capture rows take the launch and

@@ -122,3 +122,20 @@ The drops are static, at the mean current of each window. The dynamic drop at th
 not analysed. The capture limits rest on two points and a straight line, and the shift rate limit
 on power scaling with the rate. Power is read at the typical corner only. The pads' own current is
 left out of the drop, as in function.
+
+Run test-power-2 on route-7f
+----------------------------
+
+``make test-power`` on route-7f's final database, the layout that sign-off run sL read, in the
+same working tree (commit 0aa41d3), one run per mode side by side with 3 jobs each (about 11
+minutes each). Every run passed power and ir::
+
+    test_power: run             power mW   VDD %   VSS %  window ns  changed  verdicts
+    test_power: shift              67.31     0.3 0.22125    81960.0        -  power pass, ir pass
+    test_power: capture           181.53 0.78867 0.57833       20.0   0.5049  power pass, ir pass
+    test_power: capture_zeros     111.94 0.52225 0.39525       20.0   0.0268  power pass, ir pass
+    test_power: mbist             153.01 0.66358 0.49283   192400.0        -  power pass, ir pass
+
+Against sL's functional 146.96 mW (VDD 0.711%, VSS 0.529%), only at-speed capture after a random
+load drops more than function. The integration notes (Supply under test) give these figures and
+the capture and shift limits drawn from them.
