@@ -10,7 +10,7 @@ project's own checks. The ECO's router left no marker.
 
 The working tree stood outside the project's home, where the sign-off command found no locked
 limits to compare (``N/A lock``); the project's copy of the limits matched them when checked
-by content in the same session. The pending rows that it read were those of run sJ.
+by content beside the run. The pending rows that it read were those of run sJ.
 
 Verdict::
 
@@ -97,4 +97,4 @@ Own checks, ``build/signoff/parts`` of the same run:
 The insertion and skew miss is the tree of route 7 (the 120 um leaf spans of commit 6f7677f,
 which took the typical-corner clock slew from 266.07 to 97.9 ps); route-5e's tree gave
 2.917 to 3.448 ns and 0.531 ns. The ECO keeps the tree's cells (it only routes the double-width
-clock nets again), so the fix lies in the tree stage, which this session did not rebuild.
+clock nets again), so the fix lies in the tree stage, which was not rebuilt.
