@@ -106,7 +106,7 @@ ECO_PASS = mkdir -p $(ECO) && \
 		ECO_SPEF_FAST=$(CURDIR)/$(ECO)/$(1)_fast_1p32V_m40C.spef && \
 	grep -q "^eco: wrote $(2).odb" build/flow/logs/ihp-sg13g2/nokoue_pnc/base/$(3).log
 eco: route
-	$(STAGE) eco build/stamps/route.sha flow/eco.tcl scripts/write_views.tcl scripts/router_markers.tcl -- \
+	$(STAGE) eco build/stamps/route.sha flow/eco.tcl flow/eco_clock.tcl scripts/write_views.tcl scripts/router_markers.tcl -- \
 		sh -c '$(call ECO_PASS,5_route_routed,5_route_eco1,5_4_eco)'
 eco2: eco
 	$(STAGE) eco2 build/stamps/eco.sha -- \

@@ -256,6 +256,15 @@ repair_timing_helper -hold
 legalize_changed
 eco_report repaired
 
+# Balance the core clock on the extracted wires
+# The tree stage balanced on placement estimates; see flow/eco_clock.tcl. It edits the netlist
+# directly, so no resizer command may follow it in this session.
+source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
+eco_clock_balance
+eco_clock_drop
+legalize_changed
+eco_report clock
+
 # Drop the wires of every net whose pins changed, moved or were resized
 set touched {}
 foreach inst [$block getInsts] {

@@ -48,10 +48,15 @@ if [ "$failed" -ne 0 ]; then
     exit 1
 fi
 
-# Run the sign-off command
-# It exits 0 for PASS, OPEN and PARTIAL and 1 for FAIL.
-# SIGNOFF_ARGS may add options such as --record.
-part signoff signoff run signoff/nokoue_pnc.toml --out build/signoff/nokoue_pnc ${SIGNOFF_ARGS:-}
+# Run the sign-off command beside the hand-off views and the own checks
+# It exits 0 for PASS, OPEN and PARTIAL and 1 for FAIL. SIGNOFF_ARGS may add options such as
+# --record. The command and the parts below only read the flow's results, each writing to a
+# folder of its own, so they run side by side (on run sL the command took about an hour and
+# the parts below about 35 minutes, one after the other).
+signoff_start=$SECONDS
+echo "signoff: part signoff started $(date -u +%H:%M:%S) in the background, log $LOGS/signoff.log"
+signoff run signoff/nokoue_pnc.toml --out build/signoff/nokoue_pnc ${SIGNOFF_ARGS:-} > "$LOGS/signoff.log" 2>&1 &
+signoff_pid=$!
 
 # Write the hand-off views from the final database
 # The simulations below read the hand-off netlist itself, so that the netlist handed over is
@@ -67,6 +72,19 @@ part clock-insertion "$MAKE" --no-print-directory "${BUILT[@]}" clock-insertion
 part utilization "$MAKE" --no-print-directory "${BUILT[@]}" utilization
 part signal-layers "$MAKE" --no-print-directory "${BUILT[@]}" check-signal-layers
 part output-window "$MAKE" --no-print-directory "${BUILT[@]}" output-window
+
+# Wait for the sign-off command
+wait "$signoff_pid"
+signoff_status=$?
+signoff_minutes=$(( (SECONDS - signoff_start + 30) / 60 ))
+cat "$LOGS/signoff.log"
+signoff_verdict=PASS
+if [ "$signoff_status" -ne 0 ]; then
+    signoff_verdict=FAIL
+    failed=$((failed + 1))
+fi
+summary+=("$(printf '%-16s %-4s  exit %d, %d min, %s' signoff "$signoff_verdict" "$signoff_status" "$signoff_minutes" "$LOGS/signoff.log")")
+echo "signoff: part signoff $signoff_verdict (exit $signoff_status)"
 
 # Print the summary
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$LOGS/signoff.log" | tail -1)

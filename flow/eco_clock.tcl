@@ -1,0 +1,394 @@
+# Core clock balance on extracted wires
+
+# Sourced by the ECO after its last repair, on the extracted parasitics of the nets that the
+# repair left alone, so that the nets changed here are routed again with the repair's. The
+# ECO's second pass balances again on the first pass's own extraction and repairs setup and
+# hold around the moved clock.
+#
+# The tree stage balances each tap and clock gate to its latest tap on placement estimates.
+# Route 7's routed database, read on its extracted wires at the slow corner against that
+# estimate (runs/clock-3.rst): the trunk and the top of the tree came out 0.19 to 0.27 ns
+# earlier than estimated, while the branches whose wires go round lane 2's memory came out as
+# estimated or later (the wire from the southeast quadrant's node to its two-region node: 0.277
+# ns estimated, 0.484 ns extracted). The latest sinks (lane 2 behind tap 6,0 and 6,1) then
+# stood at 3.592 ns and the earliest at 2.949 ns. Here each balance point's latest sink is
+# read on the extracted wires: a point over the target loses delay buffers from its balance
+# chain, a point well under it gains some, and a late sink with no balance delay above it has
+# its leaf buffer fed one tree level higher.
+
+# Target for the latest core clock sink at the slow corner (ns); the limit is 3.5 ns
+set ::eco_clock_target 3.40
+# A point whose latest sink is earlier than the target by more than this gains delay
+set ::eco_clock_band 0.30
+# Delay of one balance buffer on its short chain wire at the slow corner (route 7: 0.104 to
+# 0.139 ns a sg13g2_buf_2), used where a chain gives no measure of its own
+set ::eco_clock_stage 0.11
+set ::eco_clock_master sg13g2_buf_2
+set ::eco_clock_corner slow
+
+# Latest core clock insertion at a pin at the target corner (ns), or -1e9 when none reaches it
+# The insertion counts from the edge that launched it, as in the tree stage and the project's
+# insertion check.
+proc eco_clock_arrival {pin} {
+    set latest -1e9
+    foreach vertex [$pin vertices] {
+        set iterator [$vertex path_iterator rise max]
+        while {[$iterator has_next]} {
+            set path [$iterator next]
+            set tag [$path tag]
+            if {![regexp {^\d+ (\S+) [\^v]max (\S+) ([\^v]) \(clock} $tag -> point clock edge]} {
+                continue
+            }
+            if {$clock ne "clk_core" || ![string match "$::eco_clock_corner*" $point]} {
+                continue
+            }
+            lassign [sta::Clock_waveform [get_clocks $clock]] rise_time fall_time
+            set edge_time [expr {$edge eq "^" ? $rise_time : $fall_time}]
+            set latest [expr {max($latest, ([$path arrival] - $edge_time) * 1e9)}]
+        }
+        $iterator finish
+    }
+    return $latest
+}
+
+proc eco_clock_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc eco_clock_is_delay {inst} {
+    return [regexp {_delay_\d+$} [$inst getName]]
+}
+
+# Register and macro clock pins below an instance's output, through buffers and clock gates
+proc eco_clock_sinks_below {inst} {
+    set sinks {}
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[$master isPad]} {
+                continue
+            }
+            set pin [eco_clock_pin $iterm]
+            set gate [string match *lgcp* [$master getName]]
+            if {!$gate && ([get_property $pin is_register_clock] || ([$master isBlock] && [get_property $pin is_clock]))} {
+                lappend sinks $pin
+                continue
+            }
+            if {[$master isBlock]} {
+                continue
+            }
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# The balance delays straight ahead of an input pin, nearest first
+proc eco_clock_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![eco_clock_is_delay [$driver getInst]] || [llength [$net getITerms]] != 2} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend chain $inst
+        set net "NULL"
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set net [$input getNet]
+            }
+        }
+    }
+    return $chain
+}
+
+# Take a balance buffer out of its chain: its loads move to its input net
+# The resizer's remove_buffers stops with GRT-0703 inside the ECO's incremental global route,
+# and a net destroyed here leaves the parasitics estimator inconsistent for the resizer's next
+# command (EST-0104, both on route 7's routed database). So the loads move here and the
+# bypassed buffer, with no load left, is deleted with its net after the last repair
+# (eco_clock_drop).
+set ::eco_clock_bypassed {}
+proc eco_clock_remove {inst} {
+    set input_net "NULL"
+    set output_net "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set output_net [$iterm getNet]
+        }
+    }
+    if {$input_net eq "NULL" || $output_net eq "NULL"} {
+        error "eco_clock: [$inst getName] has no input or output net"
+    }
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    lappend ::eco_clock_bypassed [$inst getName]
+}
+
+# Put one balance buffer straight ahead of an input pin, where the pin stands
+# Made in the database directly, as the bypass is: a resizer command after a direct edit stops
+# with EST-0104. Legalization moves it to a free site.
+proc eco_clock_add {input} {
+    global block
+    set master [[ord::get_db] findMaster $::eco_clock_master]
+    if {$master eq "NULL"} {
+        error "eco_clock: no master $::eco_clock_master"
+    }
+    set suffix 0
+    while {[$block findInst eco_clock_delay_$suffix] ne "NULL"} {
+        incr suffix
+    }
+    set name eco_clock_delay_$suffix
+    set inst [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    set old_net [$input getNet]
+    lassign [$input getAvgXY] ok x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $input disconnect
+    [$inst findITerm A] connect $old_net
+    [$inst findITerm X] connect $new_net
+    $input connect $new_net
+}
+
+# Delete the bypassed balance buffers and their nets
+proc eco_clock_drop {} {
+    global block
+    set dropped 0
+    foreach name $::eco_clock_bypassed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco_clock: bypassed buffer $name is missing"
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                if {[$iterm isOutputSignal]} {
+                    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+                        error "eco_clock: bypassed buffer $name still drives [$net getName]"
+                    }
+                    lappend nets $net
+                }
+                $iterm disconnect
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            odb::dbNet_destroy $net
+        }
+        incr dropped
+    }
+    puts "eco_clock: $dropped bypassed balance buffers deleted"
+}
+
+# The balance points: the input of each tap's last buffer and each clock gate's clock pin
+# The macro taps keep their lead (hold at the macros' address and data pins) and the output
+# leaf keeps its relation to the forwarded clock, so neither gains delay here.
+proc eco_clock_points {} {
+    global block
+    set points {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set kind ""
+        if {[string match *lgcp* $master]} {
+            set kind gate
+            set input [$inst findITerm CLK]
+        } elseif {[regexp {^clock_(tap|macro|gate)_\d+_\d+_\d+$} $name -> what]} {
+            set last 1
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal] && [regexp {^clock_(tap|macro|gate)_\d+_\d+_\d+$} [[$load getInst] getName]]} {
+                    set last 0
+                }
+            }
+            if {!$last} {
+                continue
+            }
+            set kind [expr {$what eq "macro" ? "macro" : "tap"}]
+            set input [$inst findITerm A]
+        } else {
+            continue
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        lappend points [list $kind $inst $input]
+    }
+    return $points
+}
+
+# One pass over the points, taps before clock gates; a clock gate below a tap changed in this
+# pass waits for the next pass
+proc eco_clock_pass {pass} {
+    global block
+    # Search the whole design, since a pin's paths are filled only by a full search
+    worst_slack -max
+    set removed 0
+    set added 0
+    set changed_sinks [dict create]
+    set latest_all -1e9
+    set earliest_all 1e9
+    foreach kind {tap macro gate} {
+        foreach point [eco_clock_points] {
+            lassign $point point_kind inst input
+            if {$point_kind ne $kind} {
+                continue
+            }
+            set sinks [eco_clock_sinks_below $inst]
+            set arrivals {}
+            set waits 0
+            foreach pin $sinks {
+                if {[dict exists $changed_sinks [get_full_name $pin]]} {
+                    set waits 1
+                }
+                set arrival [eco_clock_arrival $pin]
+                if {$arrival > -1e8} {
+                    lappend arrivals $arrival
+                }
+            }
+            if {[llength $arrivals] == 0 || $waits} {
+                continue
+            }
+            set latest [tcl::mathfunc::max {*}$arrivals]
+            set earliest [tcl::mathfunc::min {*}$arrivals]
+            set chain [eco_clock_chain $input]
+            set stage $::eco_clock_stage
+            if {[llength $chain] > 0} {
+                set first [lindex $chain end]
+                foreach iterm [$first getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        set chain_start [eco_clock_arrival [eco_clock_pin $iterm]]
+                    }
+                }
+                set chain_end [eco_clock_arrival [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]]
+                if {$chain_start > -1e8 && $chain_end > $chain_start} {
+                    set stage [expr {($chain_end - $chain_start) / [llength $chain]}]
+                }
+            }
+            set count 0
+            if {$latest > $::eco_clock_target} {
+                set count [expr {-min([llength $chain], int(ceil(($latest - $::eco_clock_target) / $stage)))}]
+            } elseif {$latest < $::eco_clock_target - $::eco_clock_band && $kind ne "macro"
+                      && ![string match clock_output_* [$inst getName]]} {
+                set count [expr {int(floor(($::eco_clock_target - $latest) / $stage))}]
+            }
+            if {$count == 0} {
+                continue
+            }
+            if {$count < 0} {
+                foreach delay [lrange $chain 0 [expr {-$count - 1}]] {
+                    eco_clock_remove $delay
+                }
+                incr removed [expr {-$count}]
+            } else {
+                for {set index 0} {$index < $count} {incr index} {
+                    eco_clock_add $input
+                }
+                incr added $count
+            }
+            foreach pin $sinks {
+                dict set changed_sinks [get_full_name $pin] 1
+            }
+            puts [format "eco_clock: pass %d, %s %s latest %.3f earliest %.3f ns, %+d delay buffers (stage %.3f ns)" \
+                $pass $kind [$inst getName] $latest $earliest $count $stage]
+        }
+    }
+    return [list $removed $added]
+}
+
+# Feed a late sink's leaf buffer one tree level higher
+# A sink over the target with no balance delay above it to take away sits behind a leaf whose
+# wire runs long (route 7: a frac_programmed register behind a 361 fF leaf net along lane 2's
+# memory, 0.456 ns for the net and its leaf buffer). Its buffer's input moves to the net that
+# feeds the buffer's driver, which takes that driver's delay and its long net off the path.
+proc eco_clock_lift {} {
+    global block
+    set lifted 0
+    set lifted_leaves [dict create]
+    worst_slack -max
+    foreach point [eco_clock_points] {
+        lassign $point kind inst input
+        if {$kind ne "gate" && $kind ne "tap"} {
+            continue
+        }
+        foreach pin [eco_clock_sinks_below $inst] {
+            if {[eco_clock_arrival $pin] <= $::eco_clock_target + 0.02} {
+                continue
+            }
+            # The sink's leaf buffer, its driver and the driver's input net
+            set iterm [sta::sta_to_db_pin $pin]
+            set leaf [[[$iterm getNet] getFirstOutput] getInst]
+            set leaf_input [$leaf findITerm A]
+            if {$leaf_input eq "NULL" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+                continue
+            }
+            set driver [[[$leaf_input getNet] getFirstOutput] getInst]
+            set driver_input [$driver findITerm A]
+            if {$driver_input eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
+                || [eco_clock_is_delay $driver] || [dict exists $lifted_leaves [$leaf getName]]} {
+                continue
+            }
+            set upper [$driver_input getNet]
+            if {[llength [$upper getITerms]] > 8} {
+                continue
+            }
+            puts [format "eco_clock: sink %s at %.3f ns, leaf %s fed from %s's input net %s" \
+                [get_full_name $pin] [eco_clock_arrival $pin] [$leaf getName] [$driver getName] [$upper getName]]
+            $leaf_input disconnect
+            $leaf_input connect $upper
+            dict set lifted_leaves [$leaf getName] 1
+            incr lifted
+            break
+        }
+    }
+    return $lifted
+}
+
+proc eco_clock_balance {} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        lassign [eco_clock_pass $pass] removed added
+        puts "eco_clock: pass $pass, $removed balance delays removed, $added added"
+        if {$removed == 0 && $added == 0} {
+            break
+        }
+    }
+    set lifted [eco_clock_lift]
+    puts "eco_clock: $lifted leaf buffers fed one level higher"
+}
