@@ -256,14 +256,20 @@ repair_timing_helper -hold
 legalize_changed
 eco_report repaired
 
-# Balance the core clock on the extracted wires
+# Balance the core clock on the extracted wires, only with ECO_CLOCK_BALANCE=1
 # The tree stage balanced on placement estimates; see flow/eco_clock.tcl. It edits the netlist
-# directly, so no resizer command may follow it in this session.
-source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
-eco_clock_balance
-eco_clock_drop
-legalize_changed
-eco_report clock
+# directly, so no resizer command may follow it in this session. On route 7's routed database
+# its dry run read the core clock at 2.862 to 3.396 ns, but in the probe of both passes the
+# second pass's repair left the ADC capture window 0.081 ns short of setup in the flow's view
+# (runs/clock-3.rst), so it stays off by default; the environment does not enter the stage's
+# content key.
+if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) eq "1"} {
+    source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
+    eco_clock_balance
+    eco_clock_drop
+    legalize_changed
+    eco_report clock
+}
 
 # Drop the wires of every net whose pins changed, moved or were resized
 set touched {}
