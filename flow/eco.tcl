@@ -256,14 +256,12 @@ repair_timing_helper -hold
 legalize_changed
 eco_report repaired
 
-# Balance the core clock on the extracted wires, only with ECO_CLOCK_BALANCE=1
+# Balance the core clock on the extracted wires
 # The tree stage balanced on placement estimates; see flow/eco_clock.tcl. It edits the netlist
-# directly, so no resizer command may follow it in this session. On route 7's routed database
-# its dry run read the core clock at 2.862 to 3.396 ns, but in the probe of both passes the
-# second pass's repair left the ADC capture window 0.081 ns short of setup in the flow's view
-# (runs/clock-3.rst), so it stays off by default; the environment does not enter the stage's
-# content key.
-if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) eq "1"} {
+# directly, so no resizer command may follow it in this session. ECO_CLOCK_BALANCE=0 leaves it
+# out (then the ECO runs the commands of commit 3411880); the environment does not enter the
+# stage's content key.
+if {![info exists ::env(ECO_CLOCK_BALANCE)] || $::env(ECO_CLOCK_BALANCE) ne "0"} {
     source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
     eco_clock_balance
     eco_clock_drop

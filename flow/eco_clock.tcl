@@ -1,6 +1,6 @@
 # Core clock balance on extracted wires
 
-# Sourced by the ECO when ECO_CLOCK_BALANCE is 1, after its last repair, on the extracted
+# Sourced by the ECO (unless ECO_CLOCK_BALANCE is 0) after its last repair, on the extracted
 # parasitics of the nets that the repair left alone, so that the nets changed here are routed
 # again with the repair's. The ECO's second pass balances again on the first pass's own
 # extraction and repairs setup and hold around the moved clock.
