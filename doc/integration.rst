@@ -165,11 +165,11 @@ interface's pin timing reaches your device intact. The load on each line must no
 
 Measured window. ``make output-window`` reads the layout's extracted parasitics, one corner a
 session, and gives the time at which the bus changes after the rising edge of ``out_clk`` at the
-pins, with 5 pF on every output. On route-7f (the own checks of sign-off run sL) the earliest
-change was 0.267 ns after the edge (fast corner) and the latest 3.360 ns (slow corner). A byte is
-therefore stable from 3.360 ns after one edge to 0.267 ns after the next: your device sees at
-least 6.64 ns of setup before the edge that samples it and 0.26 ns of hold after it, less the
-skew of your board traces.
+pins, with 5 pF on every output. On release 1.0 (the own checks of its sign-off run sR) the
+earliest change was 0.267 ns after the edge (fast corner) and the latest 3.361 ns (slow corner).
+A byte is therefore stable from 3.361 ns after one edge to 0.267 ns after the next: your device
+sees at least 6.63 ns of setup before the edge that samples it and 0.26 ns of hold after it, less
+the skew of your board traces.
 
 A frame starts at the byte with ``out_frame`` = 1 and has 1,024 bytes while ``out_valid`` stays
 1. If ``out_valid`` falls before the frame is complete, the chip aborted it (core reset or BIST
@@ -527,13 +527,14 @@ A drooping supply slows the logic, so an at-speed capture on it can fail a good 
 delay fault pass (*Using Variable VDD for Delay Fault Detection and Tolerance Improvement in CMOS
 Digital Systems*, section 5.2.2).
 
-The table gives each test mode beside the functional workload on the route-7f database
+The table gives each test mode beside the functional workload on the database of release 1.0
 (``6_final.odb``). The sign-off power and ir checks read every mode with its own constraints, at
 the typical corner (1.20 V, 25 C) with extracted parasitics. The activity comes from a netlist
 simulation of the mode without cell delays, so glitches are left out. The functional row is the
-whole sign-off run sL (commit 0aa41d3), and the test modes are run test-power-2 (``make
-test-power`` in the same working tree, on the same database). Run test-power-1 on route 4 gave
-power within 8% of these (``runs/test-power.rst``).
+release's whole sign-off run sR (commit a9f6bdd). The test modes are run test-power-3, ``make
+test-power`` on route-7g's final database, which is the same file as the release's
+(``runs/test-power.rst``). Runs test-power-1 on route 4 and test-power-2 on route-7f gave power
+within 8% and 0.2% of these.
 
 .. list-table::
    :header-rows: 1
@@ -548,39 +549,39 @@ power within 8% of these (``runs/test-power.rst``).
      - Run
    * - function
      - the bench's full-range sweep with all lanes
-     - 147.0
+     - 147.2
      - 0.711% (8.53 mV)
-     - 0.529% (6.34 mV)
-     - 0.888% / 0.661%
-     - sL
+     - 0.529% (6.35 mV)
+     - 0.889% / 0.662%
+     - sR
    * - scan shift
      - 2,049 shift cycles at 25 MHz of random bits, after the chains are full
-     - 67.3
+     - 67.4
      - 0.300% (3.60 mV)
-     - 0.221% (2.66 mV)
-     - 0.375% / 0.277%
-     - test-power-2
+     - 0.219% (2.62 mV)
+     - 0.375% / 0.273%
+     - test-power-3
    * - at-speed capture, random load
      - the launch and capture cycles at 100 MHz, 50.5% of the scan flops change
-     - 181.5
-     - 0.789% (9.46 mV)
-     - 0.578% (6.94 mV)
-     - 0.986% / 0.723%
-     - test-power-2
+     - 181.8
+     - 0.789% (9.47 mV)
+     - 0.579% (6.95 mV)
+     - 0.986% / 0.724%
+     - test-power-3
    * - at-speed capture, zero load
      - the same cycles after a load of zeros, 2.7% of the scan flops change
-     - 111.9
-     - 0.522% (6.27 mV)
-     - 0.395% (4.74 mV)
-     - 0.653% / 0.494%
-     - test-power-2
+     - 112.1
+     - 0.523% (6.28 mV)
+     - 0.396% (4.75 mV)
+     - 0.654% / 0.495%
+     - test-power-3
    * - memory BIST
      - 192.4 us of the run on all nine macros, started through the TAP
-     - 153.0
-     - 0.664% (7.96 mV)
-     - 0.493% (5.91 mV)
-     - 0.829% / 0.616%
-     - test-power-2
+     - 153.2
+     - 0.664% (7.97 mV)
+     - 0.493% (5.92 mV)
+     - 0.830% / 0.617%
+     - test-power-3
 
 Every mode stays within the limit. Shift and memory BIST drop less than function. Memory BIST
 takes 4% more power than function, because the macros draw 40.0 mW, against 20.4 mW in the

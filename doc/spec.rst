@@ -581,13 +581,10 @@ In func and mbist the ADC sinks are clocked from ``adc_clk`` through their own s
 their insertion must let the ADC capture meet the pin window at both corners. In shift and
 capture the ``clock_mux`` at the root of that tree (select = ``test_mode``) gives them clk_core
 from a point on the trunk, and their insertion from the ``clk_core`` pad must lie within the core
-leaves' skew target. Measured by ``scripts/clock_insertion.tcl`` at the slow corner: on route-5's
-routed database, in shift and capture the ADC sinks lie 2.951 to 3.122 ns from the ``clk_core``
-pad (0.171 ns apart), inside the core leaves' 2.919 to 3.430 ns. On route-7f's final database
-(the own checks of sign-off run sL), in shift and capture they lie 3.026 to 3.129 ns from the
-``clk_core`` pad (0.102 ns apart), inside the core leaves' 2.949 to 3.592 ns, whose latest end
-misses the 3.5 ns target; in func and mbist they lie 1.853 to 1.955 ns from the ``adc_clk``
-pad.
+leaves' skew target. Measured by ``scripts/clock_insertion.tcl`` at the slow corner on the final
+database of release 1.0 (the own checks of its sign-off run sR): in shift and capture the ADC
+sinks lie 3.030 to 3.129 ns from the ``clk_core`` pad (0.100 ns apart), inside the core leaves'
+2.881 to 3.432 ns; in func and mbist they lie 1.853 to 1.953 ns from the ``adc_clk`` pad.
 
 
 Resets
@@ -827,6 +824,13 @@ to the core centre, and the tree is built from there. Every side, macros include
 reached with at most 3.5 ns of insertion from the pad and at most 0.6 ns of skew, because the
 output bus's forwarded clock comes off the same tree. The ADC clock has its own short tree at the
 west, with the test clock mux at its root. TCK drives a small tree of its own.
+
+The tree stage delays each tap and clock gate to the latest tap on wires estimated from
+placement. The estimate misjudges the branches whose wires go round a memory, so after routing
+the post-route ECO reads each tap's and gate's latest sink on the extracted wires at the slow
+corner and takes balance buffers out where it stands over 3.40 ns, or adds them where it stands
+more than 0.30 ns earlier (``flow/eco_clock.tcl``). Release 1.0 reaches its core sinks 2.881 to
+3.432 ns after the pad's edge, a skew of 0.551 ns.
 
 ``out_clk`` is taken from a leaf near the east pads, the same leaf that clocks the output
 registers. Each output pad drives 5 pF, and its rise and fall delays differ by up to 0.3 ns, so

@@ -1,17 +1,17 @@
 name,figure,value
 nokoue_pnc,bench_cycles_per_input_pair,1
 nokoue_pnc,bench_cycles_per_lane_output,32
-nokoue_pnc,cell_area_um2,1.6536e+06
+nokoue_pnc,cell_area_um2,1.65614e+06
 nokoue_pnc,core_area_um2,5.42182e+06
 nokoue_pnc,die_area_um2,9.70148e+06
 nokoue_pnc,excepted_endpoints,1430
 nokoue_pnc,exceptions,25
-nokoue_pnc,hold_slack_ns,0.04715
+nokoue_pnc,hold_slack_ns,0.077483
 nokoue_pnc,max_delays_ns,10
 nokoue_pnc,multicycles,3
 nokoue_pnc,period_ns,10
-nokoue_pnc,power_mw,146.959
-nokoue_pnc,setup_slack_ns,0.017839
+nokoue_pnc,power_mw,147.156
+nokoue_pnc,setup_slack_ns,0.021918
 nokoue_pnc,synth_cells,88339
 nokoue_pnc,timed_endpoints,115610
-nokoue_pnc,wire_length_um,5.04627e+06
+nokoue_pnc,wire_length_um,5.05256e+06

@@ -139,3 +139,23 @@ minutes each). Every run passed power and ir::
 Against sL's functional 146.96 mW (VDD 0.711%, VSS 0.529%), only at-speed capture after a random
 load drops more than function. The integration notes (Supply under test) give these figures and
 the capture and shift limits drawn from them.
+
+Run test-power-3 on route-7g, the layout of release 1.0
+-------------------------------------------------------
+
+``make test-power`` on route-7g's final database (``clock-3.rst``), in its working tree, two
+invocations side by side (``TEST_POWER_RUNS="shift capture"`` and ``"capture_zeros mbist"``),
+3 jobs each, about 7.5 minutes a mode. The release run's final database is the same file
+(``release-1.0.rst``). Every run passed power and ir::
+
+    test_power: run             power mW   VDD %   VSS %  window ns  changed  verdicts
+    test_power: shift              67.39 0.30033  0.2185    81960.0        -  power pass, ir pass
+    test_power: capture           181.78   0.789 0.57917       20.0   0.5049  power pass, ir pass
+    test_power: capture_zeros      112.1   0.523 0.39567       20.0   0.0268  power pass, ir pass
+    test_power: mbist             153.18 0.66433 0.49333   192400.0        -  power pass, ir pass
+
+Against the release's functional 147.16 mW (VDD 0.711%, VSS 0.529%), only at-speed capture after
+a random load drops more than function, as on route-7f; the capture line through the two
+capture rows rises 0.56% on VDD and 0.38% on VSS from no flop to every flop changing and meets
+the functional VDD drop at 36% of the scan flops changing, as before. The integration notes
+(Supply under test) give these figures.
