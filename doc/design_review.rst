@@ -84,7 +84,9 @@ were judged on the routed layouts of runs route-1, route-2, route-4 and route-5.
        sinks at 3.235 to 3.435 ns, clk_core skew 0.428 ns in shift and capture, and sign-off's
        port skew in capture passes. Run route-4: ADC sinks at 3.172 to 3.359 ns, clk_core skew
        0.462 ns in shift and capture, port skew in capture passes (run sG). Run route-5 before
-       its ECO: ADC sinks at 2.951 to 3.122 ns in shift, clk_core 2.919 to 3.430 ns
+       its ECO: ADC sinks at 2.951 to 3.122 ns in shift, clk_core 2.919 to 3.430 ns. Release
+       1.0 (run sR): ADC sinks at 3.030 to 3.129 ns in shift and capture, clk_core 2.881 to
+       3.432 ns (skew 0.551 ns), sign-off's port skew in capture passes
    * - R9
      - The lanes access their memories every cycle, but the macros forbid access in the cycle
        before and after a BIST enable change. March patterns also stayed in the lane memories
