@@ -53,9 +53,29 @@ proc eco_clock_arrival {pin {target_clock clk_core}} {
     return $latest
 }
 
+# The timer's pin of a database pin
+# By name first. In release 1.1's first build the name lookup missed one register's clock pin
+# after the ECO's repairs (get_pins and get_cells both returned nothing for lane 0's
+# scaled_chain[21], whose cell and place were unchanged, while a wildcard search and its net's
+# pins still listed it), so a miss is looked up among the pins of the pin's net, matched by
+# database object; a pin found by neither stops the ECO.
 proc eco_clock_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] == 1} {
+        return $pin
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        foreach candidate [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+            if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+                incr ::eco_clock_pins_by_net
+                return $candidate
+            }
+        }
+    }
+    error "eco_clock: the timer has no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+set ::eco_clock_pins_by_net 0
 
 proc eco_clock_is_delay {inst} {
     return [regexp {_delay_\d+$} [$inst getName]]
@@ -324,7 +344,7 @@ proc eco_clock_pass {pass} {
                         set chain_start [eco_clock_arrival [eco_clock_pin $iterm] $clock]
                     }
                 }
-                set chain_end [eco_clock_arrival [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"] $clock]
+                set chain_end [eco_clock_arrival [eco_clock_pin $input] $clock]
                 if {$kind eq "tck"} {
                     set chain_end [eco_clock_arrival [eco_clock_pin [$inst findITerm X]] $clock]
                 }
@@ -421,4 +441,5 @@ proc eco_clock_balance {} {
     }
     set lifted [eco_clock_lift]
     puts "eco_clock: $lifted leaf buffers fed one level higher"
+    puts "eco_clock: $::eco_clock_pins_by_net pins found through their nets, not by name"
 }
