@@ -391,4 +391,5 @@ ECO. ``signoff.csv`` holds the figures that ``signoff run
 ``eco-2.rst`` records the ECO's Metal5 closure over the macros and its second pass, with the
 probe runs that judged them; ``clock-3.rst`` the core clock's balance on extracted wires, with
 its probe route-7g; ``release-1.0.rst`` the release run; ``route-8.rst`` release 1.1's first
-build.
+build; ``drc-full-1.rst`` the kit's whole DRC deck, extra rules included, on release 1.0's GDS
+(drc passed, 0 violations, 16,087 s).
