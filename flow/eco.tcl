@@ -403,7 +403,11 @@ foreach net [$block getNets] {
 puts "eco: $ndr_destroyed double-width clock nets to be routed again"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# The global route stage leaves its last Metal5 overflows beside the history banks' pin edges to
+# detailed routing (flow/global_route_layers.tcl), and the incremental route here counts them
+# too: release 1.1's first build, with 75 of them, stopped on GRT-0232. So it takes the same
+# allowance, and the marker rounds below stop the ECO on anything that detailed routing leaves.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
