@@ -15,18 +15,31 @@ set block [ord::get_db_block]
 # (the routed view's slow setup WNS reads the same, -1.683 ns on route 5, with or without the
 # estimates underneath). Without a source the resizer judged new nets by wire load models
 # (EST-0027) and put a sg13g2_buf_1 on 954 fF in route 5's ECO.
-# Only the fill cells are taken out. remove_fillers would take the decap cells too, which were
-# placed before detailed routing and are the kit's spacers as well.
-set eco_fill {}
+# Take out the fill and set the decap aside
+# The decap was placed before detailed routing and goes back where it stood once the repairs
+# are done (eco_decap_restore). Deleting decap cells inside the session after the resizer's
+# first repair corrupted the database in release 1.1's first build: the next repair left
+# registers and gates whose pins the database gave to new hold buffers, and cells that its name
+# lookup no longer found (STA-0363, then DRT-0106 on a pin Y of a delay cell). So every deletion
+# happens here, before any repair, as the fill's always did.
+set eco_fill 0
+set eco_decap {}
+set eco_spacers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-        lappend eco_fill $inst
+    set master [[$inst getMaster] getName]
+    if {$master in $::env(FILL_CELLS)} {
+        lappend eco_spacers $inst
+        incr eco_fill
+    } elseif {[string match sg13g2_decap_* $master]} {
+        lappend eco_decap [list [$inst getName] $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+        lappend eco_spacers $inst
     }
 }
-foreach inst $eco_fill {
+foreach inst $eco_spacers {
     odb::dbInst_destroy $inst
 }
-puts "eco: removed [llength $eco_fill] fill cells"
+unset eco_spacers
+puts "eco: removed $eco_fill fill cells and set [llength $eco_decap] decap cells aside"
 
 # Keep the incremental global route off the macros
 # Over a macro only Metal5 is free for signals (Metal2 to Metal4 are the macro's own), so two
@@ -266,63 +279,19 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $mended delay cells ahead of hold endpoints that repair left"
 
-# Take out the decap cells under and beside new and resized cells
-# Decap stays where it was placed before routing, except where a changed cell needs its sites.
-# Fill takes what is left of the gap at the end.
-proc clear_decap {changed} {
-    global block
-    set dbu [$block getDbUnitsPerMicron]
-    set row_height [expr {round(3.78 * $dbu)}]
-    set bloat [expr {5 * $dbu}]
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-            dict lappend rows [expr {[[$inst getBBox] yMin] / $row_height}] $inst
-        }
-    }
-    set doomed [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set x_low [expr {[$box xMin] - $bloat}]
-        set x_high [expr {[$box xMax] + $bloat}]
-        set row [expr {[$box yMin] / $row_height}]
-        foreach neighbour_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-            if {![dict exists $rows $neighbour_row]} {
-                continue
-            }
-            foreach decap [dict get $rows $neighbour_row] {
-                set decap_box [$decap getBBox]
-                if {[$decap_box xMax] > $x_low && [$decap_box xMin] < $x_high
-                    && [$decap_box yMax] > [$box yMin] && [$decap_box yMin] < [$box yMax]} {
-                    dict set doomed [$decap getName] $decap
-                }
-            }
-        }
-    }
-    dict for {name decap} $doomed {
-        odb::dbInst_destroy $decap
-    }
-    incr ::eco_decap_removed [dict size $doomed]
-    puts "eco: removed [dict size $doomed] decap cells beside [llength $changed] changed cells"
-}
-set ::eco_decap_removed 0
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
 proc legalize_changed {} {
     global block before_cells
     set locked {}
-    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
             && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
-            lappend changed $inst
         }
     }
-    clear_decap $changed
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -354,6 +323,61 @@ if {![info exists ::env(ECO_CLOCK_BALANCE)] || $::env(ECO_CLOCK_BALANCE) ne "0"}
     legalize_changed
     eco_report clock
 }
+
+# Put the decap back where no cell stands now
+# Only the cells that the repairs added, resized or moved can stand on a decap's sites, so the
+# decap beside them stays out and fill takes its place.
+proc eco_decap_restore {} {
+    global block eco_decap
+    set dbu [$block getDbUnitsPerMicron]
+    set bucket [expr {10 * $dbu}]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set y [$box yMin]
+        for {set b [expr {[$box xMin] / $bucket}]} {$b <= ([$box xMax] - 1) / $bucket} {incr b} {
+            dict lappend taken $y,$b [list [$box xMin] [$box xMax]]
+        }
+    }
+    set restored 0
+    set left_out 0
+    foreach record $eco_decap {
+        lassign $record name master_name location orient status
+        set master [[ord::get_db] findMaster $master_name]
+        lassign $location x y
+        set x_high [expr {$x + [$master getWidth]}]
+        set free 1
+        for {set b [expr {$x / $bucket}]} {$free && $b <= ($x_high - 1) / $bucket} {incr b} {
+            if {![dict exists $taken $y,$b]} {
+                continue
+            }
+            foreach span [dict get $taken $y,$b] {
+                if {[lindex $span 0] < $x_high && [lindex $span 1] > $x} {
+                    set free 0
+                    break
+                }
+            }
+        }
+        if {!$free} {
+            incr left_out
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        if {$inst eq "NULL"} {
+            error "eco: decap $name could not be put back"
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+        incr restored
+    }
+    set ::eco_decap_removed $left_out
+    puts "eco: put back $restored decap cells, left out $left_out where changed cells stand"
+}
+eco_decap_restore
 
 # Drop the wires of every net whose pins changed, moved or were resized
 set touched {}
