@@ -392,4 +392,6 @@ ECO. ``signoff.csv`` holds the figures that ``signoff run
 probe runs that judged them; ``clock-3.rst`` the core clock's balance on extracted wires, with
 its probe route-7g; ``release-1.0.rst`` the release run; ``route-8.rst`` release 1.1's first
 build; ``drc-full-1.rst`` the kit's whole DRC deck, extra rules included, on release 1.0's GDS
-(drc passed, 0 violations, 16,087 s).
+(drc passed, 0 violations, 16,087 s); ``clock-4.rst`` the core clock tree's attempts 2 and 3 at
+the tree and global route stages, with their changes in ``clock-4-attempt2.diff`` and
+``clock-4-attempt3.diff``.
