@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/nokoue_pnc.toml
 FLOORPLAN_HOOKS := flow/floorplan_size.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl \
 	flow/rows.tcl flow/tracks.tcl flow/scan_replace.tcl flow/wire_rc.tcl
 
-.PHONY: all cases model-check bench-design synth floorplan global-place place cts global-route route eco eco2 finish \
+.PHONY: all cases model-check bench-design synth floorplan global-place place cts global-route route eco eco2 trim finish \
 	check-floorplan \
 	check-floorplan-bad timing-place check-timing-place check-timing-bad scan-chains check-scan-bad sim-mbist sim-reset picture-place cell-counts early ci clean
 
@@ -112,7 +112,15 @@ eco: route
 		sh -c '$(call ECO_PASS,5_route_routed,5_route_eco1,5_4_eco)'
 eco2: eco
 	$(STAGE) eco2 build/stamps/eco.sha -- \
-		sh -c '$(call ECO_PASS,5_route_eco1,5_route,5_5_eco2)'
+		sh -c '$(call ECO_PASS,5_route_eco1,5_route_eco2,5_5_eco2)'
+
+# Final trims on the second pass's database: the IDCODE version decode, and the hold endpoints
+# and macro pins that sign-off failed there (flow/eco_trim.tcl)
+trim: eco2
+	$(STAGE) trim build/stamps/eco2.sha flow/eco_trim.tcl scripts/router_markers.tcl -- \
+		sh -c '$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_6_trim \
+			ECO_INPUT=5_route_eco2 ECO_OUTPUT=5_route ECO_SCRIPTS=$(CURDIR)/scripts && \
+			grep -q "^eco_trim: wrote 5_route.odb" build/flow/logs/ihp-sg13g2/nokoue_pnc/base/5_6_trim.log'
 
 # The ECO stops on any marker that its router leaves: see the count fail on a report with two
 .PHONY: check-router-markers-bad
@@ -145,8 +153,8 @@ output-window-%:
 	grep -q "^latest" build/reports/output_window_$*.txt
 
 # Metal fill, final report and GDS
-finish: eco2
-	$(STAGE) finish build/stamps/eco2.sha -- \
+finish: trim
+	$(STAGE) finish build/stamps/trim.sha -- \
 		$(ORFS) do-finish
 
 # Final GDS, then the seal ring and fill that sign-off reads

@@ -131,19 +131,27 @@ proc expect_kept {inst} {
     }
 }
 
-# Check that a tie net exists, is driven by its tie cell and keeps its dont_touch
+# Check that a tie cell drives a net that keeps its dont_touch
+# The net is found from the cell's output, not by name: the final stage renames a net that
+# shares its name with a cell (spare_0_tielo_0 becomes spare_0_tielo_0_net).
 proc expect_tie_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-        fail "missing tie net $name"
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "missing tie cell $name"
         return
     }
-    set source [driver $net]
-    if {$source eq "NULL" || [[$source getInst] getName] ne $name} {
-        fail "tie net $name is not driven by its tie cell $name"
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} {
+        fail "tie cell $name drives no net"
+        return
     }
     if {![$net isDoNotTouch]} {
-        fail "tie net $name lost its dont_touch"
+        fail "tie net [$net getName] of $name lost its dont_touch"
     }
 }
 

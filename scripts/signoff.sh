@@ -14,7 +14,7 @@ mkdir -p "$LOGS"
 # Keep the flow stages as they were built
 # A part after the build must not start a failed stage again, so make takes every stage as done.
 BUILT=()
-for stage in synth floorplan global-place place cts global-route route eco eco2 finish gds; do
+for stage in synth floorplan global-place place cts global-route route eco eco2 trim finish gds; do
     BUILT+=(-o "$stage")
 done
 
