@@ -846,7 +846,8 @@ IDCODE version
 
 The version field of IDCODE 0x14E50001 is bits 31 to 28, which read 1. For each bit b from 28 to
 31 a pair of tie cells, ``idcode_version_tiehi_<b>`` and ``idcode_version_tielo_<b>``, stands
-beside the TAP. The mux ``idcode_version_mux_<b>`` gives bit b its capture value from the cell
+beside the TAP. Find a tie net from its cell's output pin, since the final stage renames a net
+that shares its cell's name (``idcode_version_tielo_29_net``). The mux ``idcode_version_mux_<b>`` gives bit b its capture value from the cell
 of the pair that gives the current value. To change the version, move the mux input of each
 changing bit from one cell of its pair to the other. That is one wire and one via for each bit.
 Version 2, for example, moves bit 28 to its tielo and bit 29 to its tiehi.
@@ -872,7 +873,9 @@ Procedure
    its target net. To put a spare in a path, create a net with ``odb::dbNet_create`` for the
    spare's output and move the loads to it. A net must keep a single driver.
 5. Run ``odb::dbWire_destroy`` on the wire of every net that you touched, the tie nets
-   included.
+   included, and on the wire of every net with a non-default rule (the double-width clock
+   nets). Read back from the database, those wires come out of detailed routing in pieces or
+   stall it: the final trim stage's first trial kept them and stopped at 1,541 spacing markers.
 6. Run ``global_route -end_incremental``, then ``detailed_route``, then ``check_antennas``.
 7. Write the database straight after routing, and extract it in a session of its own. An
    extraction in the routing session drops the router's patches, which left 28,286 Min_Area and
@@ -888,8 +891,8 @@ The version change of the example, bit 29, reads::
     global_route -start_incremental
 
     # Move bit 29 from its tielo to its tiehi
-    set low [$block findNet idcode_version_tielo_29]
-    set high [$block findNet idcode_version_tiehi_29]
+    set low [[[$block findInst idcode_version_tielo_29] findITerm L_LO] getNet]
+    set high [[[$block findInst idcode_version_tiehi_29] findITerm L_HI] getNet]
     set mux [$block findInst idcode_version_mux_29]
     foreach object [list $low $high $mux] {
         $object setDoNotTouch 0

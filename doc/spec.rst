@@ -846,6 +846,10 @@ flop. Gates, tie cells and tie nets are kept from removal and repair.
 The version field of IDCODE (bits 31 to 28) takes its capture value from a tie cell of its own
 for each bit, through a mux that selects the tie in Capture-DR with IDCODE selected. Each bit
 has a tiehi and a tielo beside the TAP, so a metal change moves one mux input to change a bit.
+The select decodes instruction bits 0 to 3. Bit 0 resets to 1, and synthesis keeps it inverted
+in a reset-only flop, so the final trim stage puts an inverter ahead of the decode
+(``flow/eco_trim.tcl``); without it the decode chose the ties for instruction 0000 and left
+IDCODE reading the folded constant.
 *Nokoue-PNC integration notes*, Metal-only changes, gives the procedure.
 
 Clock tree
