@@ -64,6 +64,24 @@ foreach inst $fill {
     odb::dbInst_destroy $inst
 }
 puts "eco_trim: removed [llength $fill] fill cells"
+
+# Keep the incremental global route off Metal5 over the macros, as the ECO does
+# A first run without it left seven Metal5 shorts that 58 detailed route iterations kept.
+set inset [expr {10 * $dbu}]
+set macros 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list \
+            [expr {double([$box xMin] + $inset) / $dbu}] [expr {double([$box yMin] + $inset) / $dbu}] \
+            [expr {double([$box xMax] - $inset) / $dbu}] [expr {double([$box yMax] - $inset) / $dbu}]] \
+            -layer Metal5 -adjustment 1.0
+        incr macros
+    }
+}
+if {$macros == 0} {
+    error "eco_trim: no macro found to close to the incremental global route"
+}
 global_route -start_incremental
 
 # Index the rows' occupied spans
