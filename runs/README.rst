@@ -379,6 +379,18 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - release 1.1's first build: decap, spares, the kit's Liberty and fitted wire values;
        setup before the ECO 1.135 ns better than release 1.0's read the same way
        (``route-8.rst``)
+   * - signoff-9
+     - route 8's stages, ECO to sign-off at a63b0d2 to 3596459
+     - both ECO passes, final trim, GDS, ``make signoff``
+     - +0.189 (sign-off, second pass's database)
+     - 0
+     - +0.262 / -0.039 (shift and capture; +0.049 func)
+     - 75
+     - 0 router
+     - 59.2%
+     - equiv, slack, electrical and rtl failed on the second pass's database, and clk_core
+       insertion and skew (3.766 ns, 0.747 ns); the trim stage mends the first three
+       (``signoff-9.rst``)
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, ``place.png`` the placed chip of ci-4,
 ``route.png`` the routed chip of route-1, ``route-2.png`` that of route-2, ``route-4.png`` and
@@ -391,7 +403,7 @@ ECO. ``signoff.csv`` holds the figures that ``signoff run
 ``eco-2.rst`` records the ECO's Metal5 closure over the macros and its second pass, with the
 probe runs that judged them; ``clock-3.rst`` the core clock's balance on extracted wires, with
 its probe route-7g; ``release-1.0.rst`` the release run; ``route-8.rst`` release 1.1's first
-build; ``drc-full-1.rst`` the kit's whole DRC deck, extra rules included, on release 1.0's GDS
+build; ``signoff-9.rst`` its ECO, trim and sign-off; ``drc-full-1.rst`` the kit's whole DRC deck, extra rules included, on release 1.0's GDS
 (drc passed, 0 violations, 16,087 s); ``clock-4.rst`` the core clock tree's attempts 2 and 3 at
 the tree and global route stages, with their changes in ``clock-4-attempt2.diff`` and
 ``clock-4-attempt3.diff``.
