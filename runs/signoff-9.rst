@@ -161,3 +161,6 @@ double-width clock nets again with Metal5 closed over the macros:
 No decap had to make way. Detailed routing ended with 0 markers after one antenna round. The
 lists of endpoints and pins are this database's; another build must take its own from its
 sign-off run.
+
+``signoff-9.png`` and ``signoff-9-congestion.png`` are the final stage's pictures of the trimmed
+database (its ``final_all`` and ``final_congestion`` reports).
