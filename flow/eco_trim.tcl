@@ -230,8 +230,6 @@ proc put_ahead {iterm master_name name} {
 # Correct the version decode
 if {$holds_inverted} {
     lassign [put_ahead $decode_input sg13g2_inv_1 idcode_version_decode_inv] inverter true_net
-    $inverter setDoNotTouch 1
-    $true_net setDoNotTouch 1
 }
 
 # Delay the hold endpoints
@@ -294,9 +292,15 @@ if {$markers > 0} {
 }
 puts "eco_trim: the router left no marker"
 
-# Fill again and write the database
+# Fill again, connect the supplies, then keep the decode's inverter
+# global_connect skips a dont_touch cell: signoff-9 kept the inverter before it, and sign-off's
+# IR drop run stopped on its open supply pins.
 filler_placement $::env(FILL_CELLS)
 global_connect
+if {$holds_inverted} {
+    $inverter setDoNotTouch 1
+    $true_net setDoNotTouch 1
+}
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
