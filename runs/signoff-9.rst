@@ -162,5 +162,61 @@ No decap had to make way. Detailed routing ended with 0 markers after one antenn
 lists of endpoints and pins are this database's; another build must take its own from its
 sign-off run.
 
+Run 2: sign-off of the trimmed database
+---------------------------------------
+
+``make signoff`` ran again from 12:32 UTC (commit 3596459): the trim stage, the final stage and
+the GDS, then the sign-off command from 13:16 beside the own checks. At this record's commit the
+command had reported::
+
+    PASS  equiv        6 of 6 items passed, 210 s
+    PASS  electrical   37 of 37 items passed, 617 s
+    FAIL  slack        70 of 72 items passed, 623 s
+    ERROR ir           0 of 1 items passed, 891 s
+
+and passed lock, design, size, structure, bench, placement, crossings, antenna, coverage,
+parasitics, power, corners, gatesim, macros, clocks, constrained, exceptions and sdc.
+
+* equiv and electrical now pass: the decode's inverter and the three macro drivers did their
+  part.
+* slack: hold -0.0075 ns in shift and capture at the fast corner, at four other ADC capture
+  inputs (``adc_main_data[3]`` into ``word[18]``, then ``word[10]``, ``line[414]`` and ``word[9]``),
+  0.016 ns in all. The ADC capture inputs sit within a few picoseconds of zero as a group in these
+  modes, and ``line[414]`` kept -0.0027 ns behind its new delay cell once the trim had routed
+  the clock nets again, so a delay cell on the failing four alone does not hold. They need a hold
+  margin in the ECO's own repair from the shift and capture constraints.
+* ir: the command stopped on the decode's inverter, whose supply pins were on no net. The trim
+  kept the cell (dont_touch) before ``global_connect``, which skips kept cells. Commit 1a3e9a5
+  keeps it only after ``global_connect``; not yet run. LVS will read the same open pins.
+* Setup +0.189 ns at the slow corner in func, capture and mbist; hold +0.049 ns at the fast
+  corner in func and mbist, 0.001 ns under the release goal of +0.05 ns.
+
+Own checks of run 2: hand-off views, chain trace, scan shift, utilization (59.2%), signal
+layers, the output window (1.046 to 3.382 ns slow, 0.215 to 1.320 ns fast) and the spare check
+(46 clusters, 1,104 spare cells, 12,686 um2, version 0x1 read from its ties, 1,116 cells in the
+hand-off list) passed. The spare check also still fails on the broken database
+(``make check-spares-bad`` on this run's final database). Insertion and skew failed again:
+
+.. code-block:: text
+
+   clock_insertion: u_pad_clk_core reaches 11086 sink pins through 4849 buffers and inverters
+   clock_insertion: clk_core 10438 register and macro pins, insertion 3.019 to 3.751 ns, skew 0.731 ns, 107 clock gates at 2.350 to 2.920 ns, FAIL
+   clock_insertion: clk_adc 541 register and macro pins, insertion 1.778 to 2.042 ns, skew 0.264 ns, no clock gates, PASS
+   clock_insertion: clk_tck 170 register and macro pins, insertion 3.151 to 3.498 ns, skew 0.346 ns, no clock gates, PASS
+
+At the fast corner clk_core reads 1.320 to 1.748 ns (skew 0.428 ns).
+
+What stays open
+---------------
+
+* The core clock on route 8's tree, over both limits. The tree of ``clock-4.rst`` attempt 3 is
+  the next build's.
+* The ``rtl`` group's unmatched ``bist_fail`` registers (run 1).
+* Hold at the ADC capture inputs in shift and capture, and the fast hold goal (+0.049 ns).
+* The trim stage's lists, which name this database's endpoints and pins.
+* The version decode in ``flow/spares.tcl``, which the trim corrects after routing.
+* drc, lvs, goals, the test modes' power and the droop estimate of run 2 had not reported at
+  this record's commit, so no decap droop figure of a 1.1 layout exists yet.
+
 ``signoff-9.png`` and ``signoff-9-congestion.png`` are the final stage's pictures of the trimmed
 database (its ``final_all`` and ``final_congestion`` reports).
