@@ -173,8 +173,9 @@ command had reported::
     PASS  electrical   37 of 37 items passed, 617 s
     FAIL  slack        70 of 72 items passed, 623 s
     ERROR ir           0 of 1 items passed, 891 s
+    OPEN  routing      5 of 6 items passed, 1476 s
 
-and passed lock, design, size, structure, bench, placement, crossings, antenna, coverage,
+(routing: release 1.0's tool row alone, the 56 signal ports on their bond pads) and passed lock, design, size, structure, bench, placement, crossings, antenna, coverage,
 parasitics, power, corners, gatesim, macros, clocks, constrained, exceptions and sdc.
 
 * equiv and electrical now pass: the decode's inverter and the three macro drivers did their
