@@ -388,9 +388,9 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - 75
      - 0 router
      - 59.2%
-     - equiv, slack, electrical and rtl failed on the second pass's database, and clk_core
-       insertion and skew (3.766 ns, 0.747 ns); the trim stage mends the first three
-       (``signoff-9.rst``)
+     - equiv, slack, electrical and rtl failed on the second pass's database; after the trim
+       they pass but hold (-0.0075 ns at ADC inputs in shift and capture), ir stopped on the
+       trim's inverter, and clk_core reads 3.019 to 3.751 ns, skew 0.731 ns (``signoff-9.rst``)
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, ``place.png`` the placed chip of ci-4,
 ``route.png`` the routed chip of route-1, ``route-2.png`` that of route-2, ``route-4.png`` and

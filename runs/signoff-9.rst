@@ -4,7 +4,7 @@ Signoff 9: route 8 through the ECO, the final trim and sign-off
 This run takes route 8's routed database (``route-8.rst``) through the post-route ECO's two
 passes, a final trim stage, the final stage, the GDS and ``make signoff``. It is the first
 sign-off of a release 1.1 layout. It is not released: the core clock misses its insertion and
-skew limits on route 8's tree, and sign-off's ``rtl`` group fails (below). Release 1.0 (commit
+skew limits on route 8's tree, and hold misses at the ADC inputs in shift and capture (below). Release 1.0 (commit
 a9f6bdd) stays the release.
 
 How it ran
@@ -120,9 +120,8 @@ drc, lvs and goals had not reported.
   0.680 and 0.631 ns against 0.595 ns at the slow corner, in every mode and corner.
 * rtl: 13 of 11,227 registers differ from the RTL, the four IDCODE bits and the nine memory
   wrappers' ``bist_fail``, which the command lists as unmatched. It also lists ``u_core.bist_clear``
-  as only in the RTL, which release 1.0's run matched. Its cause is not known. Synthesis maps
-  ``bist_clear`` onto ``u_mbist/phase[2]`` in both releases; one difference is that in route 8
-  the net also feeds a scan data input.
+  as only in the RTL, which release 1.0's run matched. Run 2 matched them again once the IDCODE
+  bits agreed.
 * routing: the tool row of release 1.0 (signal ports on their bond pads), no other item.
 
 Setup read +0.189 ns at the slow corner in func, capture and mbist (release 1.0: +0.022 ns), and
@@ -174,12 +173,14 @@ command had reported::
     FAIL  slack        70 of 72 items passed, 623 s
     ERROR ir           0 of 1 items passed, 891 s
     OPEN  routing      5 of 6 items passed, 1476 s
+    PASS  rtl          7 of 7 items passed, 1807 s
 
 (routing: release 1.0's tool row alone, the 56 signal ports on their bond pads) and passed lock, design, size, structure, bench, placement, crossings, antenna, coverage,
 parasitics, power, corners, gatesim, macros, clocks, constrained, exceptions and sdc.
 
-* equiv and electrical now pass: the decode's inverter and the three macro drivers did their
-  part.
+* equiv, electrical and rtl now pass. The ``bist_fail`` registers that run 1 listed as unmatched
+  match again once the IDCODE bits agree (3 of 36,042 compare points rest on 20,000 random
+  cycles, as in release 1.0).
 * slack: hold -0.0075 ns in shift and capture at the fast corner, at four other ADC capture
   inputs (``adc_main_data[3]`` into ``word[18]``, then ``word[10]``, ``line[414]`` and ``word[9]``),
   0.016 ns in all. The ADC capture inputs sit within a few picoseconds of zero as a group in these
@@ -212,11 +213,10 @@ What stays open
 
 * The core clock on route 8's tree, over both limits. The tree of ``clock-4.rst`` attempt 3 is
   the next build's.
-* The ``rtl`` group's unmatched ``bist_fail`` registers (run 1).
 * Hold at the ADC capture inputs in shift and capture, and the fast hold goal (+0.049 ns).
 * The trim stage's lists, which name this database's endpoints and pins.
 * The version decode in ``flow/spares.tcl``, which the trim corrects after routing.
-* drc, lvs, goals, the test modes' power and the droop estimate of run 2 had not reported at
+* drc, lvs, goals, mutants' figures, the test modes' power and the droop estimate of run 2 had not reported at
   this record's commit, so no decap droop figure of a 1.1 layout exists yet.
 
 ``signoff-9.png`` and ``signoff-9-congestion.png`` are the final stage's pictures of the trimmed
