@@ -200,14 +200,40 @@ proc centroid {iterms} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Clone the clock gates whose registers spread widely
+# Clone the clock gates whose registers spread widely or are many
 # The SPI register file's write-latch gate clocked 151 registers over 580 x 820 um, and the
-# tree below it was the latest of the core clock (3.634 ns insertion, route 4) and gave 229 ps
-# of slew on its long leaves. Each gate whose registers span more than clock_gate_span gets a
-# copy for each quadrant of its registers around their median, placed at that group's centre.
-# The copies share the gate's clock, enable and test enable.
-set ::clock_gate_span 300.0
+# tree below it was the latest of the core clock (route 4). Quadrant copies still left up to
+# 134 registers, or 55 over 576 um, below one gate, and the four or five tree stages there set
+# the tree's target (route 8). A gate's registers are therefore halved along their longer side
+# until each group is compact, and each group but the one nearest the gate gets a copy at its
+# centre that shares the gate's clock, enable and test enable.
+set ::clock_gate_span 150.0
+set ::clock_gate_group 32
 set ::clock_gate_min_group 8
+
+# Halve a list of loads until every group is compact
+proc split_gate_loads {loads} {
+    set groups {}
+    set queue [list $loads]
+    while {[llength $queue] > 0} {
+        set group [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set xs [lsort -real [lmap load $group {lindex $load 0}]]
+        set ys [lsort -real [lmap load $group {lindex $load 1}]]
+        set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+        set compact [expr {max($width, $height) <= $::clock_gate_span && [llength $group] <= $::clock_gate_group}]
+        if {$compact || [llength $group] < 2 * $::clock_gate_min_group} {
+            lappend groups $group
+            continue
+        }
+        set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $group]
+        set half [expr {[llength $sorted] / 2}]
+        lappend queue [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    return $groups
+}
+
 foreach gate [$::clock_block getInsts] {
     if {![string match *lgcp* [[$gate getMaster] getName]]} {
         continue
@@ -223,33 +249,37 @@ foreach gate [$::clock_block getInsts] {
             lappend loads [list [to_um $x] [to_um $y] $iterm]
         }
     }
-    if {[llength $loads] < 2 * $::clock_gate_min_group} {
+    set groups [split_gate_loads $loads]
+    if {[llength $groups] < 2} {
         continue
     }
     set xs [lsort -real [lmap load $loads {lindex $load 0}]]
     set ys [lsort -real [lmap load $loads {lindex $load 1}]]
     set width [expr {[lindex $xs end] - [lindex $xs 0]}]
     set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {max($width, $height) <= $::clock_gate_span} {
-        continue
+
+    # Keep the group nearest the gate on it
+    lassign [lrange [[$gate findITerm GCLK] getAvgXY] 1 2] gate_x gate_y
+    set gate_x [to_um $gate_x]
+    set gate_y [to_um $gate_y]
+    set nearest 0
+    set nearest_distance 1e9
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [centroid [lmap load [lindex $groups $index] {lindex $load 2}]] group_x group_y
+        set distance [expr {abs($group_x - $gate_x) + abs($group_y - $gate_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+        }
     }
 
-    # Split at the medians, along the long side only when the other is short
-    set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
-    set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
-    array unset quadrant
-    foreach load $loads {
-        lassign $load x y iterm
-        set column [expr {$width > $::clock_gate_span / 2 && $x >= $middle_x}]
-        set row [expr {$height > $::clock_gate_span / 2 && $y >= $middle_y}]
-        lappend quadrant($column,$row) $iterm
-    }
-
-    # Keep the first group on the gate, move each other to a copy
-    set keys [lsort [array names quadrant]]
+    # Move each other group to a copy at its centre
     set copies 0
-    foreach key [lrange $keys 1 end] {
-        set group $quadrant($key)
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {$index == $nearest} {
+            continue
+        }
+        set group [lmap load [lindex $groups $index] {lindex $load 2}]
         lassign [centroid $group] copy_x copy_y
         set name [$gate getName]_copy_$copies
         set copy [odb::dbInst_create $::clock_block [$gate getMaster] $name]
@@ -426,19 +456,25 @@ set ::clock_tap_nets {}
 set ::clock_balance_points {}
 distribute $centre_net $centre_x $centre_y 0 0 $::clock_regions
 
-# Feed the clock gates from the centre on their own paths
+# Feed the clock gates from the trunk on their own paths
 # A gated register sees the gate's delay and its own tree on top of its tap's, so each
-# region's clock gates get a tap of their own that leaves the centre ahead of the register taps.
+# region's clock gates get a tap of their own. The gate roots take the clock at the trunk's
+# last repeater, one stage ahead of the centre. Fed from the centre, they gave its net nine
+# loads, and the fanout split then delayed every tap, so the gate taps left no earlier than
+# the register taps (route 8).
+set gate_feed_net [[first_pin [[$centre_net getFirstOutput] getInst] input] getNet]
+lassign [lrange [[$gate_feed_net getFirstOutput] getAvgXY] 1 2] feed_x feed_y
+lassign [free_point [to_um $feed_x] [to_um $feed_y]] feed_x feed_y
 set gate_keys [lsort [array names ::clock_region_sinks gate,*]]
 for {set first 0} {$first < [llength $gate_keys]} {incr first 8} {
     set root_index [expr {$first / 8}]
-    set gate_root [place_clock_buffer clock_gate_root_$root_index $::clock_trunk_master $centre_x $centre_y $centre_net]
+    set gate_root [place_clock_buffer clock_gate_root_$root_index $::clock_trunk_master $feed_x $feed_y $gate_feed_net]
     foreach key [lrange $gate_keys $first [expr {$first + 7}]] {
         lassign [split $key ,] kind column row
         set region_sinks $::clock_region_sinks($key)
         lassign [centroid $region_sinks] tap_x tap_y
         set tap_net [buffer_path clock_gate_${column}_$row $gate_root \
-            [list [list $centre_x $centre_y] [list $tap_x $centre_y] [list $tap_x $tap_y]]]
+            [list [list $feed_x $feed_y] [list $tap_x $feed_y] [list $tap_x $tap_y]]]
         foreach iterm $region_sinks {
             $iterm disconnect
             $iterm connect $tap_net

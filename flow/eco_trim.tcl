@@ -10,26 +10,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Hold endpoints and macro pins that sign-off failed
-# Hold: the ADC capture inputs in shift and capture at the fast corner, down to -0.039 ns; the
-# ECO repairs hold in the flow's view, not in these modes. Slew: three address and data pins of history bank
-# 1 over the macros' limit at every corner, which the ECO's design repair does not apply.
-set trim_hold_pins {
-    {u_core/u_adc_capture/word\[29\]$_DFF_PN0_} D
-    {u_core/u_adc_capture/word\[11\]$_DFF_PN0_} D
-    {u_core/u_hilbert_iq/line\[414\]$_DFF_PN0_} D
-    {u_core/u_adc_capture/word\[20\]$_DFF_PN0_} D
-}
-set trim_slew_pins {
-    {u_core/u_phase_history/bank\[1\].u_memory/u_macro} {A_DIN[27]}
-    {u_core/u_phase_history/bank\[1\].u_memory/u_macro} {A_ADDR[4]}
-    {u_core/u_phase_history/bank\[1\].u_memory/u_macro} {A_ADDR[9]}
-}
+# Each list names what the sign-off of this build's second ECO pass found and neither ECO pass
+# mends; it is empty until such a sign-off names something. Release 1.1's first build
+# (signoff-9) listed four ADC capture inputs at up to -0.039 ns of hold in shift and capture at
+# the fast corner, and three address and data pins of history bank 1 at 0.819 ns of slew
+# against the macros' 0.595 ns; the ECO now repairs both (flow/eco.tcl).
+set trim_hold_pins {}
+set trim_slew_pins {}
 
-# Find the version decode's instruction bit 0 and its register
-# flow/spares.tcl takes the bit from its register's Q pin. That register resets to 1, and
-# synthesis maps it onto a reset-only flop that holds the bit inverted, so the decode selected
-# the version ties in Capture-DR with instruction 0000 instead of IDCODE (0001), and equivalence
-# failed on idcode_shift[31:28]. An inverter goes ahead of the decode's input.
+# Find the version decode's instruction bit 0
+# flow/spares.tcl puts an inverter (idcode_version_decode_inv_0) behind a bit whose register
+# holds it inverted. A database made before that correction reads the register's Q directly:
+# that register resets to 1 and synthesis maps it onto a reset-only flop that holds the bit
+# inverted, so the decode selected the version ties in Capture-DR with instruction 0000 instead
+# of IDCODE (0001), and equivalence failed on idcode_shift[31:28]. An inverter then goes ahead
+# of the decode's input here.
 set decode [$block findInst idcode_version_decode_and]
 if {$decode eq "NULL"} {
     error "eco_trim: no version decode idcode_version_decode_and"
@@ -39,19 +34,39 @@ set bit_net [$decode_input getNet]
 if {$bit_net eq "NULL" || [$bit_net getFirstOutput] eq "NULL"} {
     error "eco_trim: the decode's input B has no driver"
 }
-set register [[$bit_net getFirstOutput] getInst]
-set register_name [$register getName]
-if {![string match {u_core/u_jtag_tap/instruction\\\[0\\\]$_*} $register_name]} {
-    error "eco_trim: the decode's input B comes from $register_name, not instruction bit 0"
+set driver [[$bit_net getFirstOutput] getInst]
+set driver_name [$driver getName]
+if {$driver_name eq "idcode_version_decode_inv_0"} {
+    set register [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$register eq "NULL" || ![string match {u_core/u_jtag_tap/instruction\\\[0\\\]$_*} [[$register getInst] getName]]} {
+        error "eco_trim: the decode's inverter is not fed by instruction bit 0"
+    }
+    set holds_inverted 0
+    puts "eco_trim: instruction bit 0 reaches the decode through idcode_version_decode_inv_0"
+} else {
+    set register $driver
+    set register_name $driver_name
+    if {![string match {u_core/u_jtag_tap/instruction\\\[0\\\]$_*} $register_name]} {
+        error "eco_trim: the decode's input B comes from $register_name, not instruction bit 0"
+    }
+    if {![regexp {\$_DFFE?_[NP][NP]([01])} $register_name -> reset_value]} {
+        error "eco_trim: no reset value in the register name $register_name"
+    }
+    set register_master [$register getMaster]
+    set holds_inverted [expr {$reset_value == 1 && [$register_master findMTerm RESET_B] ne "NULL"
+                              && [$register_master findMTerm SET_B] eq "NULL"}]
+    puts "eco_trim: instruction bit 0 is $register_name ([$register_master getName]), reset value\
+          $reset_value, [expr {$holds_inverted ? "held inverted" : "held true"}]"
 }
-if {![regexp {\$_DFFE?_[NP][NP]([01])} $register_name -> reset_value]} {
-    error "eco_trim: no reset value in the register name $register_name"
+
+# Nothing to trim: the database passes through unchanged
+if {!$holds_inverted && [llength $trim_hold_pins] == 0 && [llength $trim_slew_pins] == 0} {
+    puts "eco_trim: nothing to trim, the database passes through unchanged"
+    write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+    puts "eco_trim: wrote $::env(ECO_OUTPUT).odb"
+    return
 }
-set register_master [$register getMaster]
-set holds_inverted [expr {$reset_value == 1 && [$register_master findMTerm RESET_B] ne "NULL"
-                          && [$register_master findMTerm SET_B] eq "NULL"}]
-puts "eco_trim: instruction bit 0 is $register_name ([$register_master getName]), reset value\
-      $reset_value, [expr {$holds_inverted ? "held inverted" : "held true"}]"
 
 # Take out the fill and open the incremental global route
 set fill {}

@@ -137,13 +137,39 @@ proc tap_flop {pattern} {
     return [lindex $found 0]
 }
 set capture_dr [tap_net $tap/capture_dr]
-set instruction {}
-for {set bit 0} {$bit < 4} {incr bit} {
-    lappend instruction [[[tap_flop "$tap/instruction\\\\\\\[$bit\\\\\\\]*"] findITerm Q] getNet]
-}
 set anchor [[tap_flop "$tap/idcode_shift\\\\\\\[28\\\\\\\]*"] getLocation]
 set x [expr {[lindex $anchor 0] / double($::spare_units)}]
 set y [expr {[lindex $anchor 1] / double($::spare_units)}]
+
+# Instruction bits, true polarity
+# A register that resets to 1 is mapped onto a reset-only flop that holds the bit inverted
+# (synthesis inverts its D and Q), so its Q net carries the complement. Release 1.1's first build
+# took Q as it stood, and sign-off's equivalence failed on idcode_shift[31:28]. Such a bit gets
+# an inverter of its own ahead of the decode.
+set instruction {}
+for {set bit 0} {$bit < 4} {incr bit} {
+    set register [tap_flop "$tap/instruction\\\\\\\[$bit\\\\\\\]*"]
+    set register_name [$register getName]
+    set register_master [$register getMaster]
+    set q_net [[$register findITerm Q] getNet]
+    if {![regexp {\$_DFFE?_[NP][NP]([01])} $register_name -> reset_value]} {
+        error "spares: no reset value in the register name $register_name"
+    }
+    set inverted [expr {$reset_value == 1 && [$register_master findMTerm RESET_B] ne "NULL"
+                        && [$register_master findMTerm SET_B] eq "NULL"}]
+    if {$inverted} {
+        set true_net [odb::dbNet_create $::spare_block idcode_version_instruction_$bit]
+        set inverter [spare_cell sg13g2_inv_1 idcode_version_decode_inv_$bit [expr {$x + 8.0 + 2.0 * $bit}] $y]
+        [$inverter findITerm A] connect $q_net
+        [$inverter findITerm Y] connect $true_net
+        lappend ::spare_kept $inverter
+        lappend instruction $true_net
+    } else {
+        lappend instruction $q_net
+    }
+    puts "spares: instruction bit $bit from $register_name ([$register_master getName]), reset value\
+          $reset_value, [expr {$inverted ? "held inverted, through an inverter" : "held true"}]"
+}
 
 # Decode Capture-DR with IDCODE selected
 set upper_zero [odb::dbNet_create $::spare_block idcode_version_upper_zero]
