@@ -114,12 +114,19 @@ eco2: eco
 	$(STAGE) eco2 build/stamps/eco.sha -- \
 		sh -c '$(call ECO_PASS,5_route_eco1,5_route_eco2,5_5_eco2)'
 
-# Final trims on the second pass's database: the IDCODE version decode, and the hold endpoints
-# and macro pins that sign-off failed there (flow/eco_trim.tcl)
+# Final trims on the second pass's database, read on its own extraction: the IDCODE version
+# decode of a database made before its correction, and the hold endpoints and macro inputs still
+# short of their goals (flow/eco_trim.tcl)
 trim: eco2
-	$(STAGE) trim build/stamps/eco2.sha flow/eco_trim.tcl scripts/router_markers.tcl -- \
-		sh -c '$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_6_trim \
-			ECO_INPUT=5_route_eco2 ECO_OUTPUT=5_route ECO_SCRIPTS=$(CURDIR)/scripts && \
+	$(STAGE) trim build/stamps/eco2.sha flow/eco_trim.tcl scripts/router_markers.tcl scripts/write_views.tcl \
+		scripts/spef_scale.py -- \
+		sh -c 'mkdir -p $(ECO) && \
+			{ $(call ECO_SPEF,slow_1p08V_125C,5_route_eco2) & $(call ECO_SPEF,fast_1p32V_m40C,5_route_eco2) & wait; } && \
+			test -s $(ECO)/5_route_eco2_slow_1p08V_125C.spef && test -s $(ECO)/5_route_eco2_fast_1p32V_m40C.spef && \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_6_trim \
+			ECO_INPUT=5_route_eco2 ECO_OUTPUT=5_route ECO_SCRIPTS=$(CURDIR)/scripts \
+			ECO_SPEF_SLOW=$(CURDIR)/$(ECO)/5_route_eco2_slow_1p08V_125C.spef \
+			ECO_SPEF_FAST=$(CURDIR)/$(ECO)/5_route_eco2_fast_1p32V_m40C.spef && \
 			grep -q "^eco_trim: wrote 5_route.odb" build/flow/logs/ihp-sg13g2/nokoue_pnc/base/5_6_trim.log'
 
 # The ECO stops on any marker that its router leaves: see the count fail on a report with two

@@ -847,9 +847,10 @@ The version field of IDCODE (bits 31 to 28) takes its capture value from a tie c
 for each bit, through a mux that selects the tie in Capture-DR with IDCODE selected. Each bit
 has a tiehi and a tielo beside the TAP, so a metal change moves one mux input to change a bit.
 The select decodes instruction bits 0 to 3. Bit 0 resets to 1, and synthesis keeps it inverted
-in a reset-only flop, so the final trim stage puts an inverter ahead of the decode
-(``flow/eco_trim.tcl``); without it the decode chose the ties for instruction 0000 and left
-IDCODE reading the folded constant.
+in a reset-only flop, so the spare stage reads such a bit through an inverter of its own
+(``idcode_version_decode_inv_0``, ``flow/spares.tcl``); without it the decode chose the ties for
+instruction 0000 and left IDCODE reading the folded constant. The final trim stage
+(``flow/eco_trim.tcl``) still corrects a database made before this correction.
 *Nokoue-PNC integration notes*, Metal-only changes, gives the procedure.
 
 Clock tree
@@ -862,10 +863,15 @@ output bus's forwarded clock comes off the same tree. The ADC clock has its own 
 west, with the test clock mux at its root. TCK drives a small tree of its own.
 
 The tree stage delays each tap and clock gate to the latest tap on wires estimated from
-placement. The estimate misjudges the branches whose wires go round a memory, so after routing
-the post-route ECO reads each tap's and gate's latest sink on the extracted wires at the slow
-corner and takes balance buffers out where it stands over 3.40 ns, or adds them where it stands
-more than 0.30 ns earlier (``flow/eco_clock.tcl``). Release 1.0 reaches its core sinks 2.881 to
+placement. A clock gate whose registers span more than 150 um or number more than 32 has them
+halved along the longer side until every group is compact, and each group but the one nearest
+the gate gets a copy of the gate at its centre. The clock gates' own roots take the clock at the
+trunk's last repeater, one stage ahead of the centre, so that the gated branches, which carry the
+gate's delay, start earlier than the register taps. The estimate misjudges the branches whose
+wires go round a memory, so after routing the post-route ECO reads each tap's and gate's latest
+sink on the extracted wires at the slow corner. Its target is the latest register sink, or
+3.40 ns if that is later: it takes balance buffers out where a point stands over the target, and
+adds them where a point stands more than 0.30 ns earlier (``flow/eco_clock.tcl``). Release 1.0 reaches its core sinks 2.881 to
 3.432 ns after the pad's edge, a skew of 0.551 ns.
 
 The insertion is budgeted by stage at the slow corner on extracted wires. The release goal is at

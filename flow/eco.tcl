@@ -206,6 +206,66 @@ set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 repair_design_helper
 eco_drive_fix design
+
+# Drive slow macro inputs from beside the macro
+# Signoff-9 read 0.819 ns of slew at A_DIN[27] of history bank 1 against the macros' 0.595 ns,
+# on a net that the second pass had left within its limit and that its incremental route then
+# took round the bank, where Metal5 over the macros is closed. Each macro input with over
+# eco_macro_slew ns at a corner in this view gets a sg13g2_buf_4 at the pin, so that the wire
+# into the macro is short whichever way its driver's net is routed. The buffer costs about
+# 0.15 ns at the slow corner, so a pin needs eco_macro_setup ns of setup slack.
+set ::eco_macro_slew 0.40
+set ::eco_macro_setup 0.5
+proc eco_macro_drive {label} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]
+                || [regexp {CLK} [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] != 1} {
+                set pin {}
+                foreach candidate [get_pins -quiet -of_objects [get_nets -quiet [[$iterm getNet] getName]]] {
+                    if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+                        set pin $candidate
+                    }
+                }
+            }
+            if {[llength $pin] != 1} {
+                error "eco: no timer pin for [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $::eco_macro_slew} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF" && $setup <= $::eco_macro_setup} {
+                puts "eco_macro: keep [get_full_name $pin], slew $slew ns, setup slack $setup ns"
+                continue
+            }
+            lappend pins [list $pin $iterm $slew]
+        }
+    }
+    set buffered 0
+    foreach record $pins {
+        lassign $record pin iterm slew
+        lassign [$iterm getAvgXY] ok x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_macro_${label}_$buffered -net_name eco_macro_${label}_${buffered}_net
+        puts "eco_macro: [get_full_name $pin] at $slew ns, driven by eco_macro_${label}_$buffered"
+        incr buffered
+    }
+    puts "eco: $label, $buffered macro inputs over $::eco_macro_slew ns given a buffer at the pin"
+}
+eco_macro_drive design
 # With the placement estimates underneath, repair_timing stopped with GRT-0703 (no route
 # segment at a pin) once it removed buffers; without buffer removal and gate cloning it ran
 # through and took route 5's slow setup WNS from -1.683 to -0.237 ns in the flow's view (test
@@ -224,8 +284,17 @@ repair_timing_helper -hold
 # at -0.024 ns with 0.034 ns in the flow's view, a gap of 0.058 ns. Endpoints under 0.1 ns are
 # mended. The delay cell adds 0.54 to 0.71 ns at the slow corner on a light load (its Liberty
 # table), so a setup slack of 1.0 ns takes it.
+# Release 1.1's first build left 22 endpoints under the floor in its second pass, none with
+# 1.0 ns of setup slack: the ADC capture inputs, whose registers the implementation view clocks
+# both from clk_adc and from clk_core through the ADC clock mux, so that a crossing's 10 ns
+# maximum delay (1.03 ns of slack on signoff-9's final database) bounds them there, a path that
+# no sign-off mode has. Sign-off then read -0.0075 ns of hold on them in shift and capture.
+# Where the setup slack is under 1.0 ns but over 0.6 ns, the mend takes sg13g2_dlygate4sd2_1,
+# which adds 0.36 to 0.43 ns at the slow corner and 0.16 to 0.19 ns at the fast corner on the
+# same light load (its Liberty tables).
 set ::eco_hold_floor 0.1
 set ::eco_mend_setup 1.0
+set ::eco_mend_setup_short 0.6
 
 # Hold endpoints under the floor at a corner, read from the end-point report
 # Release 1.1's first build stopped here with an assertion inside get_property on the path ends
@@ -248,25 +317,38 @@ proc eco_hold_endpoints {corner} {
     }
     return $pins
 }
-set mend_master sg13g2_dlygate4sd3_1
 set mended 0
+set mended_short 0
 for {set round 0} {$round < 3} {incr round} {
     set pins {}
+    set masters {}
     set candidates 0
+    set short 0
     foreach corner {fast slow} {
         foreach pin [eco_hold_endpoints $corner] {
             incr candidates
-            if {[get_property $pin slack_max] > $::eco_mend_setup && $pin ni $pins} {
+            if {$pin in $pins} {
+                continue
+            }
+            set setup_slack [get_property $pin slack_max]
+            if {$setup_slack > $::eco_mend_setup} {
                 lappend pins $pin
+                lappend masters sg13g2_dlygate4sd3_1
+            } elseif {$setup_slack > $::eco_mend_setup_short} {
+                lappend pins $pin
+                lappend masters sg13g2_dlygate4sd2_1
+                incr short
             }
         }
     }
-    puts "eco: hold mend round $round, $candidates endpoints under $::eco_hold_floor ns, [llength $pins] with setup slack over $::eco_mend_setup ns"
+    puts "eco: hold mend round $round, $candidates endpoints under $::eco_hold_floor ns,\
+          [expr {[llength $pins] - $short}] with setup slack over $::eco_mend_setup ns,\
+          $short more over $::eco_mend_setup_short ns"
     if {[llength $pins] == 0} {
         break
     }
     set dbu [$block getDbUnitsPerMicron]
-    foreach pin $pins {
+    foreach pin $pins mend_master $masters {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [catch {$iterm getInst}]} {
             continue
@@ -275,9 +357,12 @@ for {set round 0} {$round < 3} {incr round} {
         insert_buffer -buffer_cell $mend_master -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_net
         incr mended
+        if {$mend_master eq "sg13g2_dlygate4sd2_1"} {
+            incr mended_short
+        }
     }
 }
-puts "eco: $mended delay cells ahead of hold endpoints that repair left"
+puts "eco: $mended delay cells ahead of hold endpoints that repair left, $mended_short of them sg13g2_dlygate4sd2_1"
 
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move

@@ -19,7 +19,13 @@
 # registers stood at 3.406 to 3.588 ns.
 
 # Target for the latest core clock sink at the slow corner (ns); the limit is 3.5 ns
-set ::eco_clock_target 3.40
+# The target is the latest register sink as extracted, or 3.40 ns if that is later. Route 8's
+# tree ended near the 3.40 ns ceiling, so a fixed target only took delay out. Clock tree
+# attempt 3 ends near 3.0 ns on global-route parasitics (runs/clock-4.rst), and a fixed 3.40 ns
+# would have padded every early branch up to it, adding buffers, clock power and hold risk; the
+# early branches are brought up to the latest sink instead.
+set ::eco_clock_ceiling 3.40
+set ::eco_clock_target $::eco_clock_ceiling
 # A point whose latest sink is earlier than the target by more than this gains delay
 set ::eco_clock_band 0.30
 # Delay of one balance buffer on its short chain wire at the slow corner (route 7: 0.104 to
@@ -431,7 +437,32 @@ proc eco_clock_lift {} {
     return $lifted
 }
 
+# Latest core clock insertion at any register or clock gate sink below a tap or gate point
+proc eco_clock_latest_sink {} {
+    worst_slack -max
+    set latest -1e9
+    foreach point [eco_clock_points] {
+        lassign $point kind inst input
+        if {$kind ne "tap" && $kind ne "gate"} {
+            continue
+        }
+        foreach pin [eco_clock_sinks_below $inst] {
+            set arrival [eco_clock_arrival $pin clk_core]
+            if {$arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    return $latest
+}
+
 proc eco_clock_balance {} {
+    set latest [eco_clock_latest_sink]
+    if {$latest < -1e8} {
+        error "eco_clock: no core clock sink reached below the balance points"
+    }
+    set ::eco_clock_target [expr {min($::eco_clock_ceiling, $latest)}]
+    puts [format "eco_clock: latest register sink %.3f ns, target %.3f ns" $latest $::eco_clock_target]
     for {set pass 1} {$pass <= 3} {incr pass} {
         lassign [eco_clock_pass $pass] removed added
         puts "eco_clock: pass $pass, $removed balance delays removed, $added added"

@@ -1,22 +1,106 @@
 # Final trims on the routed database
 
 # Run through the flow's run target with ECO_INPUT (the second ECO pass's database, with its SDC
-# beside it), ECO_OUTPUT and ECO_SCRIPTS. Release 1.1's sign-off of the second pass's database
-# found three faults that neither ECO pass sees. Each gets a cell of its own here, placed on the
-# free sites nearest its pin and routed, and every other wire stays as it was.
+# beside it), ECO_SPEF_SLOW and ECO_SPEF_FAST (that database's extracted parasitics), ECO_OUTPUT
+# and ECO_SCRIPTS. Release 1.1's first sign-off of a second pass's database (signoff-9) found
+# faults that neither ECO pass saw: hold at ADC capture inputs in shift and capture, and slew at
+# three pins of history bank 1 on nets that the second pass had routed again. Here the second
+# pass's own extraction is read, and each hold endpoint or macro input still short of its goal
+# gets a cell of its own, placed on the free sites nearest its pin and routed, while every other
+# cell stays where it is and every other wire as it was.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Hold endpoints and macro pins that sign-off failed
-# Each list names what the sign-off of this build's second ECO pass found and neither ECO pass
-# mends; it is empty until such a sign-off names something. Release 1.1's first build
-# (signoff-9) listed four ADC capture inputs at up to -0.039 ns of hold in shift and capture at
-# the fast corner, and three address and data pins of history bank 1 at 0.819 ns of slew
-# against the macros' 0.595 ns; the ECO now repairs both (flow/eco.tcl).
+# Read the second pass's extraction, the slow corner raised for the metal fill as in the ECO
+set trim_fill_factor 1.12
+set trim_spef_slow [file rootname $::env(ECO_SPEF_SLOW)]_fill.spef
+puts [exec python3 $::env(ECO_SCRIPTS)/spef_scale.py $::env(ECO_SPEF_SLOW) $trim_spef_slow $trim_fill_factor]
+read_spef -corner slow $trim_spef_slow
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set_propagated_clock [all_clocks]
+puts [format "eco_trim: before, slow setup WNS %.3f ns, fast hold WNS %.3f ns, slow hold WNS %.3f ns" \
+    [worst_slack -corner slow -max] [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+
+# Hold endpoints short of the goal
+# The goal is 0.05 ns of hold at every corner. On signoff-9's final database this view read
+# the ADC capture inputs' hold 0.02 to 0.03 ns below sign-off's shift and capture modes, so
+# the view's 0.06 ns floor keeps the goal. A delay cell goes ahead of each such pin whose
+# setup slack takes it: sg13g2_dlygate4sd2_1 (0.16 to 0.19 ns at the fast corner, 0.36 to 0.43
+# ns at the slow corner on a light load) over 0.6 ns, sg13g2_dlygate4sd1_1 (0.12 to 0.15 ns
+# and 0.28 to 0.35 ns) over 0.45 ns.
+set trim_hold_floor 0.06
 set trim_hold_pins {}
+set text [sta::redirect_string_begin]
+foreach corner {fast slow} {
+    report_checks -path_delay min -corner $corner -slack_max $trim_hold_floor -format end \
+        -group_path_count 500 -endpoint_path_count 1
+}
+set text [sta::redirect_string_end]
+set seen {}
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) \((\S+)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> name cell slack]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_full_name $pin] in $seen} {
+        continue
+    }
+    lappend seen [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [catch {$iterm getInst}]} {
+        puts "eco_trim: hold endpoint $name at $slack ns has no cell pin, left"
+        continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup eq "INF" || $setup > 0.6} {
+        lappend trim_hold_pins [list $iterm sg13g2_dlygate4sd2_1]
+    } elseif {$setup > 0.45} {
+        lappend trim_hold_pins [list $iterm sg13g2_dlygate4sd1_1]
+    } else {
+        puts "eco_trim: hold endpoint $name at $slack ns left, setup slack $setup ns"
+        continue
+    }
+    puts "eco_trim: hold endpoint $name at $slack ns, setup slack $setup ns"
+}
+if {[llength $trim_hold_pins] > 100} {
+    error "eco_trim: [llength $trim_hold_pins] hold endpoints under $trim_hold_floor ns, more than a trim"
+}
+
+# Macro inputs over the slew goal
+# The macros' limit is 0.595 ns. A pin over 0.50 ns in this view gets a sg13g2_buf_4 beside it.
+set trim_macro_slew 0.50
 set trim_slew_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]
+            || [regexp {CLK} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+            set pin {}
+            foreach candidate [get_pins -quiet -of_objects [get_nets -quiet [[$iterm getNet] getName]]] {
+                if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+                    set pin $candidate
+                }
+            }
+        }
+        if {[llength $pin] != 1} {
+            error "eco_trim: no timer pin for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $trim_macro_slew} {
+            lappend trim_slew_pins $iterm
+            puts "eco_trim: macro input [get_full_name $pin] at $slew ns"
+        }
+    }
+}
+puts "eco_trim: [llength $trim_hold_pins] hold endpoints and [llength $trim_slew_pins] macro inputs to trim"
 
 # Find the version decode's instruction bit 0
 # flow/spares.tcl puts an inverter (idcode_version_decode_inv_0) behind a bit whose register
@@ -249,26 +333,15 @@ if {$holds_inverted} {
 
 # Delay the hold endpoints
 set index 0
-foreach {cell pin} $trim_hold_pins {
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} {
-        error "eco_trim: no hold endpoint $cell"
-    }
-    put_ahead [$inst findITerm $pin] sg13g2_dlygate4sd1_1 trim_hold_$index
+foreach record $trim_hold_pins {
+    lassign $record iterm master_name
+    put_ahead $iterm $master_name trim_hold_$index
     incr index
 }
 
 # Drive the macro pins from beside them
 set index 0
-foreach {cell pin} $trim_slew_pins {
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} {
-        error "eco_trim: no macro $cell"
-    }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "eco_trim: no pin $pin on $cell"
-    }
+foreach iterm $trim_slew_pins {
     put_ahead $iterm sg13g2_buf_4 trim_drive_$index
     incr index
 }
