@@ -9,6 +9,22 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set block [ord::get_db_block]
 
+# The ADC inputs' crossing that only the implementation view has
+# The implementation view leaves test_mode free, so the ADC capture registers are clocked both
+# by clk_adc and, through the ADC clock mux's test input, by clk_core. An ADC input launched by
+# clk_adc (its functional input delay) and captured by clk_core then falls under the crossings'
+# 10 ns maximum delay. No mode has that path: in func the registers take clk_adc alone, and in
+# shift and capture they take clk_core alone with the inputs timed against clk_core, which this
+# view keeps. On signoff-9's databases it bound the ADC capture inputs' setup slack to about
+# 1.0 ns, so that hold repair left them, and sign-off read -0.0075 ns of hold there in shift and
+# capture. The exception is written with the SDC that this stage writes, and so reaches the
+# hand-off's implementation view too; the sign-off modes never had the path.
+set adc_data_pads [get_pins -quiet {u_pad_adc_main_*/p2c u_pad_adc_aux_*/p2c}]
+if {[llength $adc_data_pads] != 30} {
+    error "[llength $adc_data_pads] ADC data pad outputs found, not 30"
+}
+set_false_path -from [get_clocks clk_adc] -through $adc_data_pads -to [get_clocks clk_core]
+
 # Read the routed parasitics
 # Placement estimates first, so that the resizer has a parasitics source for the nets that it
 # makes or changes; the extracted parasitics then replace the estimates of every routed net

@@ -13,6 +13,22 @@ load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The ADC inputs' crossing that only the implementation view has
+# The implementation view leaves test_mode free, so the ADC capture registers are clocked both
+# by clk_adc and, through the ADC clock mux's test input, by clk_core. An ADC input launched by
+# clk_adc (its functional input delay) and captured by clk_core then falls under the crossings'
+# 10 ns maximum delay. No mode has that path: in func the registers take clk_adc alone, and in
+# shift and capture they take clk_core alone with the inputs timed against clk_core, which this
+# view keeps. On signoff-9's databases it bound the ADC capture inputs' setup slack to about
+# 1.0 ns, so that hold repair left them, and sign-off read -0.0075 ns of hold there in shift and
+# capture. The exception is written with the SDC that this stage writes, and so reaches the
+# hand-off's implementation view too; the sign-off modes never had the path.
+set adc_data_pads [get_pins -quiet {u_pad_adc_main_*/p2c u_pad_adc_aux_*/p2c}]
+if {[llength $adc_data_pads] != 30} {
+    error "[llength $adc_data_pads] ADC data pad outputs found, not 30"
+}
+set_false_path -from [get_clocks clk_adc] -through $adc_data_pads -to [get_clocks clk_core]
+
 # Read the second pass's extraction, the slow corner raised for the metal fill as in the ECO
 set trim_fill_factor 1.12
 set trim_spef_slow [file rootname $::env(ECO_SPEF_SLOW)]_fill.spef
@@ -29,7 +45,8 @@ puts [format "eco_trim: before, slow setup WNS %.3f ns, fast hold WNS %.3f ns, s
 # the view's 0.06 ns floor keeps the goal. A delay cell goes ahead of each such pin whose
 # setup slack takes it: sg13g2_dlygate4sd2_1 (0.16 to 0.19 ns at the fast corner, 0.36 to 0.43
 # ns at the slow corner on a light load) over 0.6 ns, sg13g2_dlygate4sd1_1 (0.12 to 0.15 ns
-# and 0.28 to 0.35 ns) over 0.45 ns.
+# and 0.28 to 0.35 ns) over 0.45 ns; an endpoint more than 0.10 ns short takes
+# sg13g2_dlygate4sd3_1 (0.29 to 0.32 ns and 0.66 to 0.73 ns) where its setup slack is over 1.0 ns.
 set trim_hold_floor 0.06
 set trim_hold_pins {}
 set text [sta::redirect_string_begin]
@@ -54,7 +71,9 @@ foreach line [split $text "\n"] {
         continue
     }
     set setup [get_property $pin slack_max]
-    if {$setup eq "INF" || $setup > 0.6} {
+    if {$slack < -0.10 && ($setup eq "INF" || $setup > 1.0)} {
+        lappend trim_hold_pins [list $iterm sg13g2_dlygate4sd3_1]
+    } elseif {$setup eq "INF" || $setup > 0.6} {
         lappend trim_hold_pins [list $iterm sg13g2_dlygate4sd2_1]
     } elseif {$setup > 0.45} {
         lappend trim_hold_pins [list $iterm sg13g2_dlygate4sd1_1]
