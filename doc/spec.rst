@@ -992,6 +992,17 @@ floats). The post-route ECO therefore repairs setup on the slow corner's extract
 corner without the fill, which only slows its paths. ``make fill-timing`` measures the fill's
 effect on a final database.
 
+After the resizer's repairs the ECO mends each hold endpoint still under +0.1 ns with a delay
+cell straight ahead of its pin: ``sg13g2_dlygate4sd3_1`` where the pin has over 1.0 ns of setup
+slack, ``sg13g2_dlygate4sd2_1`` where it has 0.6 to 1.0 ns. Each memory input over 0.40 ns of
+slew in the ECO's view, against the macros' 0.595 ns, gets a ``sg13g2_buf_4`` at the pin, so
+that the wire into the macro stays short however its driver's net is routed again. The final
+trim stage reads the second ECO pass's own extraction and puts a cell of its own, on the free
+sites nearest the pin, ahead of each hold endpoint under +0.06 ns and each memory input over
+0.50 ns, where the ECO's 0.1 ns and 0.40 ns leave the release goals of +0.05 ns and the
+macros' limit. The ECO and trim sessions treat as false the ADC inputs' path from clk_adc into
+clk_core, which the implementation view has only because it leaves ``test_mode`` free.
+
 Supply droop at capture
 -----------------------
 
