@@ -869,9 +869,10 @@ the gate gets a copy of the gate at its centre. The clock gates' own roots take 
 trunk's last repeater, one stage ahead of the centre, so that the gated branches, which carry the
 gate's delay, start earlier than the register taps. The estimate misjudges the branches whose
 wires go round a memory, so after routing the post-route ECO reads each tap's and gate's latest
-sink on the extracted wires at the slow corner. Its target is the latest register sink, or
-3.40 ns if that is later: it takes balance buffers out where a point stands over the target, and
-adds them where a point stands more than 0.30 ns earlier (``flow/eco_clock.tcl``). Release 1.0 reaches its core sinks 2.881 to
+sink on the extracted wires at the slow corner. Its target is the latest that every tap and
+gate can reach by taking out its own balance delay, or 3.40 ns if that is later: it takes balance
+buffers out where a point stands over the target, and adds them where a point stands more than
+0.20 ns earlier (``flow/eco_clock.tcl``). Release 1.0 reaches its core sinks 2.881 to
 3.432 ns after the pad's edge, a skew of 0.551 ns.
 
 The insertion is budgeted by stage at the slow corner on extracted wires. The release goal is at

@@ -19,15 +19,17 @@
 # registers stood at 3.406 to 3.588 ns.
 
 # Target for the latest core clock sink at the slow corner (ns); the limit is 3.5 ns
-# The target is the latest register sink as extracted, or 3.40 ns if that is later. Route 8's
-# tree ended near the 3.40 ns ceiling, so a fixed target only took delay out. Clock tree
-# attempt 3 ends near 3.0 ns on global-route parasitics (runs/clock-4.rst), and a fixed 3.40 ns
-# would have padded every early branch up to it, adding buffers, clock power and hold risk; the
-# early branches are brought up to the latest sink instead.
+# The target is the latest that every point can reach by taking out its own balance delay
+# (eco_clock_floor), or 3.40 ns if that is later. Route 8's tree ended near the 3.40 ns
+# ceiling, so a fixed target only took delay out. Clock tree attempt 3 ends near 3.0 ns on
+# global-route parasitics (runs/clock-4.rst), and a fixed 3.40 ns would have padded every early
+# branch up to it, adding buffers, clock power and hold risk.
 set ::eco_clock_ceiling 3.40
 set ::eco_clock_target $::eco_clock_ceiling
 # A point whose latest sink is earlier than the target by more than this gains delay
-set ::eco_clock_band 0.30
+# Within a point the sinks spread by up to 0.27 ns on route 9's routed database (a gate root's
+# 368 registers at 2.685 to 2.952 ns), which comes on top of this band in the skew.
+set ::eco_clock_band 0.20
 # Delay of one balance buffer on its short chain wire at the slow corner (route 7: 0.104 to
 # 0.139 ns a sg13g2_buf_2), used where a chain gives no measure of its own
 set ::eco_clock_stage 0.11
@@ -437,32 +439,60 @@ proc eco_clock_lift {} {
     return $lifted
 }
 
-# Latest core clock insertion at any register or clock gate sink below a tap or gate point
-proc eco_clock_latest_sink {} {
+# The latest that the core clock's register sinks can be brought to by taking balance delay out
+# For each tap and gate point: its latest sink less the balance delay straight ahead of it. The
+# largest of these is the earliest common target that no point misses for want of delay to take
+# out. Route 9's routed database (attempt 3's tree) read 2.436 to 3.301 ns at the slow corner,
+# its latest sinks behind 0.511 ns of balance delay: balancing to the latest sink as it stood
+# would have padded every early branch up to 3.3 ns.
+proc eco_clock_floor {} {
     worst_slack -max
-    set latest -1e9
+    set latest_all -1e9
+    set floor -1e9
     foreach point [eco_clock_points] {
         lassign $point kind inst input
         if {$kind ne "tap" && $kind ne "gate"} {
             continue
         }
+        set latest -1e9
         foreach pin [eco_clock_sinks_below $inst] {
             set arrival [eco_clock_arrival $pin clk_core]
             if {$arrival > $latest} {
                 set latest $arrival
             }
         }
+        if {$latest < -1e8} {
+            continue
+        }
+        set removable 0.0
+        set chain [eco_clock_chain $input]
+        if {[llength $chain] > 0} {
+            set first [lindex $chain end]
+            set chain_start -1e9
+            foreach iterm [$first getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set chain_start [eco_clock_arrival [eco_clock_pin $iterm] clk_core]
+                }
+            }
+            set chain_end [eco_clock_arrival [eco_clock_pin $input] clk_core]
+            if {$chain_start > -1e8 && $chain_end > $chain_start} {
+                set removable [expr {$chain_end - $chain_start}]
+            }
+        }
+        set latest_all [expr {max($latest_all, $latest)}]
+        set floor [expr {max($floor, $latest - $removable)}]
     }
-    return $latest
+    return [list $latest_all $floor]
 }
 
 proc eco_clock_balance {} {
-    set latest [eco_clock_latest_sink]
-    if {$latest < -1e8} {
+    lassign [eco_clock_floor] latest floor
+    if {$latest < -1e8 || $floor < -1e8} {
         error "eco_clock: no core clock sink reached below the balance points"
     }
-    set ::eco_clock_target [expr {min($::eco_clock_ceiling, $latest)}]
-    puts [format "eco_clock: latest register sink %.3f ns, target %.3f ns" $latest $::eco_clock_target]
+    set ::eco_clock_target [expr {min($::eco_clock_ceiling, $floor)}]
+    puts [format "eco_clock: latest register sink %.3f ns, %.3f ns with the balance delay ahead of each point out, target %.3f ns" \
+        $latest $floor $::eco_clock_target]
     for {set pass 1} {$pass <= 3} {incr pass} {
         lassign [eco_clock_pass $pass] removed added
         puts "eco_clock: pass $pass, $removed balance delays removed, $added added"
