@@ -659,15 +659,17 @@ package, the grid's resistance and the well capacitance are left out, so the fig
 droop from above. On release 1.0, which has no decap, a random load draws 758 pC in its densest
 nanosecond from rising edges against 0.88 nF, a droop bound of 863 mV, and a zero load 453 pC
 and 339 mV at every edge (runs of ``make droop`` on release 1.0's final database, at the typical
-corner). The 1.81 nF of decap in route 8 would take the random-load figure to about 282 mV by the
-same formula (estimate; no final database of release 1.1 has been run).
+corner). On release 1.1's candidate layout (run signoff-10, not released), with 1.79 nF of decap,
+the same estimate reads 680 pC in the densest nanosecond of rising edges, 709 mV without the decap
+and 247 mV with it.
 
 The specification's droop budget for capture is 8.4 mV at release 1.1's setup goal and 1.8 mV at
 release 1.0's margin (*Nokoue-PNC specification*, Supply droop at capture). The bound misses it
 by far, so it gives you no at-speed margin. Until a dynamic analysis with the package and the
 grid shows the droop within the budget, run the capture cycle with room for the bound: at 282 mV
-and 1.28% of delay per 10 mV the worst capture path's 12.6 ns grows by about 4.5 ns, so a launch
-to capture interval of 15 ns keeps its setup, and zero or repeat fill lowers the charge.
+(route 8's decap by the same formula; 247 mV on signoff-10) and 1.28% of delay per 10 mV the
+worst capture path's 12.6 ns grows by about 4.5 ns, so a launch to capture interval of 15 ns
+keeps its setup, and zero or repeat fill lowers the charge.
 
 To repeat the runs on another database, give its results folder::
 

@@ -193,7 +193,25 @@ Own checks
    * - spare cells
      - pass
      - 46 clusters, 1,104 spare cells, 12,686 um2, IDCODE version 0x1 read from its ties
-PARTS_TAIL
+   * - test-mode power and drop
+     - pass
+     - typical corner, static drop on VDD: shift 68.6 mW, 0.299%; capture with a random load
+       197.7 mW, 0.863%; capture with a zero load 122.6 mW, 0.568%; memory BIST 158.4 mW, 0.709%
+       (release 1.0, test-power-3: shift 67.4 mW, capture 181.8 mW and 112.1 mW)
+   * - launch droop estimate (``make droop``, decap required)
+     - pass
+     - densest nanosecond of rising edges at the capture launch: 679.9 pC; 708.9 mV without
+       decap, 247.4 mV with the 1.790 nF of decap in the database (45,674 ``sg13g2_decap_8`` and
+       9,444 ``sg13g2_decap_4``); every edge over the whole cycle 1,395.8 pC, 507.8 mV with
+       decap. A bound: the grid's resistance, the package and the wells are left out
+
+``signoff: 14 parts, 2 failed`` (the insertion check and the sign-off command's verdict); the
+flow part took 111 minutes and the sign-off command 80.
+
+Decap and spares in the final database: 55,118 decap cells (45,674 ``sg13g2_decap_8`` and 9,444
+``sg13g2_decap_4``, 1.790 nF as measured per cell, 56,046 placed before detailed routing and 928
+taken out beside cells that the ECO passes changed); 46 spare clusters with 1,104 cells,
+12,686 um2, and the version ties.
 
 Pictures
 --------
