@@ -870,9 +870,12 @@ trunk's last repeater, one stage ahead of the centre, so that the gated branches
 gate's delay, start earlier than the register taps. The estimate misjudges the branches whose
 wires go round a memory, so after routing the post-route ECO reads each tap's and gate's latest
 sink on the extracted wires at the slow corner. Its target is the latest that every tap and
-gate can reach by taking out its own balance delay, or 3.40 ns if that is later: it takes balance
+gate can reach by taking out its own balance delay, capped at 3.40 ns: it takes balance
 buffers out where a point stands over the target, and adds them where a point stands more than
-0.20 ns earlier (``flow/eco_clock.tcl``). Release 1.0 reaches its core sinks 2.881 to
+0.20 ns earlier (``flow/eco_clock.tcl``). The ADC clock mux's test input is such a point, so that
+the ADC registers' test-mode arrivals move with the taps. A memory's tap keeps a lead of 0.40 ns
+below the target for its read paths: it gains delay only up to that lead, so that the memories'
+clock pins stay within the 0.6 ns skew limit of the registers. Release 1.0 reaches its core sinks 2.881 to
 3.432 ns after the pad's edge, a skew of 0.551 ns.
 
 The insertion is budgeted by stage at the slow corner on extracted wires. The release goal is at

@@ -26,6 +26,14 @@
 # branch up to it, adding buffers, clock power and hold risk.
 set ::eco_clock_ceiling 3.40
 set ::eco_clock_target $::eco_clock_ceiling
+# Lead of the macro taps over the target (ns)
+# A macro's clock leads its registers so that the read path, which binds (release 1.1's route 9:
+# -0.160 ns on a history bank's read data before the ECO), gains time. The skew limit of 0.6 ns
+# counts the macros' clock pins too: signoff-10 kept every macro at its routed arrival and
+# lifted the registers to 3.40 ns, leaving the main delay memory at 2.520 ns against registers
+# at 3.462 ns (0.942 ns). A macro tap earlier than the target less this lead gains delay up to
+# it, which leaves 0.40 ns of lead and room for the registers' band and spread under 0.6 ns.
+set ::eco_clock_macro_lead 0.40
 # A point whose latest sink is earlier than the target by more than this gains delay
 # Within a point the sinks spread by up to 0.27 ns on route 9's routed database (a gate root's
 # 368 registers at 2.685 to 2.952 ns), which comes on top of this band in the skew.
@@ -245,8 +253,12 @@ proc eco_clock_drop {} {
 }
 
 # The balance points: the input of each tap's last buffer and each clock gate's clock pin
-# The macro taps keep their lead (hold at the macros' address and data pins) and the output
-# leaf keeps its relation to the forwarded clock, so neither gains delay here.
+# The macro taps gain delay only up to their lead below the target (eco_clock_macro_lead), and
+# the output leaf keeps its relation to the forwarded clock, so it gains none here. The ADC
+# clock mux's test input is a point too (kind adc): the tree stage balances the ADC registers'
+# test arrivals to its taps' target through it, so the ECO moves it with the taps. Signoff-10
+# left it alone while the taps rose by about 0.35 ns, and the ADC capture registers then stood
+# 0.521 ns before the mean of the port registers in capture mode (limit 0.5 ns).
 proc eco_clock_points {} {
     global block
     set points {}
@@ -280,6 +292,33 @@ proc eco_clock_points {} {
             continue
         }
         lappend points [list $kind $inst $input]
+    }
+
+    # The ADC clock mux: the cell that the ADC clock pad's net and the core tree both reach
+    # Its input from the core tree is the point. The flow's constraints leave test_mode free
+    # once the tree is built, so the core clock's arrivals at the ADC registers through this
+    # input are timed.
+    set adc_pad [$block findInst u_pad_adc_clk]
+    if {$adc_pad eq "NULL" || [$adc_pad findITerm p2c] eq "NULL" || [[$adc_pad findITerm p2c] getNet] eq "NULL"} {
+        error "eco_clock: the ADC clock pad u_pad_adc_clk drives no net"
+    }
+    set adc_net [[$adc_pad findITerm p2c] getNet]
+    set adc_points 0
+    foreach load [$adc_net getITerms] {
+        set mux [$load getInst]
+        if {![$load isInputSignal] || ![string match *mux2* [[$mux getMaster] getName]]} {
+            continue
+        }
+        foreach other [$mux getITerms] {
+            set pin_name [[$other getMTerm] getName]
+            if {[$other isInputSignal] && $pin_name ne "S" && $other ne $load && [$other getNet] ne "NULL"} {
+                lappend points [list adc $mux $other]
+                incr adc_points
+            }
+        }
+    }
+    if {$adc_points != 1} {
+        error "eco_clock: $adc_points ADC clock mux test inputs found, one expected"
     }
 
     # The TCK groups: the last balance buffer ahead of each group of TAP and boundary registers
@@ -316,7 +355,7 @@ proc eco_clock_pass {pass} {
     set changed_sinks [dict create]
     set latest_all -1e9
     set earliest_all 1e9
-    foreach kind {tap macro gate tck} {
+    foreach kind {tap adc macro gate tck} {
         set clock [expr {$kind eq "tck" ? "clk_tck" : "clk_core"}]
         foreach point [eco_clock_points] {
             lassign $point point_kind inst input
@@ -363,7 +402,9 @@ proc eco_clock_pass {pass} {
             set count 0
             if {$latest > $::eco_clock_target} {
                 set count [expr {-min([llength $chain], int(ceil(($latest - $::eco_clock_target) / $stage)))}]
-            } elseif {$latest < $::eco_clock_target - $::eco_clock_band && $kind ne "macro" && $kind ne "tck"
+            } elseif {$kind eq "macro"} {
+                set count [expr {max(0, int(floor(($::eco_clock_target - $::eco_clock_macro_lead - $latest) / $stage)))}]
+            } elseif {$latest < $::eco_clock_target - $::eco_clock_band && $kind ne "tck"
                       && ![string match clock_output_* [$inst getName]]} {
                 set count [expr {int(floor(($::eco_clock_target - $latest) / $stage))}]
             }
