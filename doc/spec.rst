@@ -873,9 +873,10 @@ sink on the extracted wires at the slow corner. Its target is the latest that ev
 gate can reach by taking out its own balance delay, capped at 3.40 ns: it takes balance
 buffers out where a point stands over the target, and adds them where a point stands more than
 0.20 ns earlier (``flow/eco_clock.tcl``). The ADC clock mux's test input is such a point, so that
-the ADC registers' test-mode arrivals move with the taps. A memory's tap keeps a lead of 0.40 ns
-below the target for its read paths: it gains delay only up to that lead, so that the memories'
-clock pins stay within the 0.6 ns skew limit of the registers. Release 1.0 reaches its core sinks 2.881 to
+the ADC registers' test-mode arrivals move with the taps, and so is the output leaf's feed, which
+moves the output registers and the forwarded clock together. A memory's tap keeps a lead of
+0.40 ns below the target for its read paths: it gains the nearest whole number of buffers up to
+that lead, so that the memories' clock pins stay within the 0.6 ns skew limit of the registers. Release 1.0 reaches its core sinks 2.881 to
 3.432 ns after the pad's edge, a skew of 0.551 ns.
 
 The insertion is budgeted by stage at the slow corner on extracted wires. The release goal is at

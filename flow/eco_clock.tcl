@@ -33,6 +33,8 @@ set ::eco_clock_target $::eco_clock_ceiling
 # lifted the registers to 3.40 ns, leaving the main delay memory at 2.520 ns against registers
 # at 3.462 ns (0.942 ns). A macro tap earlier than the target less this lead gains delay up to
 # it, which leaves 0.40 ns of lead and room for the registers' band and spread under 0.6 ns.
+# The count of buffers is rounded to the nearest: signoff-11 rounded it down and left the lane
+# memories at 2.807 ns and the history banks at 2.861 ns against registers up to 3.487 ns.
 set ::eco_clock_macro_lead 0.40
 # A point whose latest sink is earlier than the target by more than this gains delay
 # Within a point the sinks spread by up to 0.27 ns on route 9's routed database (a gate root's
@@ -253,8 +255,11 @@ proc eco_clock_drop {} {
 }
 
 # The balance points: the input of each tap's last buffer and each clock gate's clock pin
-# The macro taps gain delay only up to their lead below the target (eco_clock_macro_lead), and
-# the output leaf keeps its relation to the forwarded clock, so it gains none here. The ADC
+# The macro taps gain delay only up to their lead below the target (eco_clock_macro_lead). The
+# output leaf's feed is a point too (kind output): the leaf clocks the output registers and the
+# forwarded clock's mux together, so delay ahead of it moves both and keeps their relation.
+# Signoff-11 left it at its tree-stage delay while the taps rose, and the output registers then
+# stood at 2.738 ns, the earliest core sinks, 0.75 ns before the latest. The ADC
 # clock mux's test input is a point too (kind adc): the tree stage balances the ADC registers'
 # test arrivals to its taps' target through it, so the ECO moves it with the taps. Signoff-10
 # left it alone while the taps rose by about 0.35 ns, and the ADC capture registers then stood
@@ -321,6 +326,17 @@ proc eco_clock_points {} {
         error "eco_clock: $adc_points ADC clock mux test inputs found, one expected"
     }
 
+    # The output leaf's feed: the buffer that drives the output leaves, whose input is the point
+    set leaf [$block findInst clock_output_leaf_0]
+    if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL" || [[$leaf findITerm A] getNet] eq "NULL"} {
+        error "eco_clock: the output leaf clock_output_leaf_0 is missing or unconnected"
+    }
+    set feed [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$feed eq "NULL" || [[$feed getInst] findITerm A] eq "NULL" || ![string match clock_output_* [[$feed getInst] getName]]} {
+        error "eco_clock: the output leaves have no clock_output feed buffer"
+    }
+    lappend points [list output [$feed getInst] [[$feed getInst] findITerm A]]
+
     # The TCK groups: the last balance buffer ahead of each group of TAP and boundary registers
     # Its input is the point, so that the buffer itself can go too.
     foreach inst [$block getInsts] {
@@ -355,7 +371,7 @@ proc eco_clock_pass {pass} {
     set changed_sinks [dict create]
     set latest_all -1e9
     set earliest_all 1e9
-    foreach kind {tap adc macro gate tck} {
+    foreach kind {tap adc output macro gate tck} {
         set clock [expr {$kind eq "tck" ? "clk_tck" : "clk_core"}]
         foreach point [eco_clock_points] {
             lassign $point point_kind inst input
@@ -403,9 +419,8 @@ proc eco_clock_pass {pass} {
             if {$latest > $::eco_clock_target} {
                 set count [expr {-min([llength $chain], int(ceil(($latest - $::eco_clock_target) / $stage)))}]
             } elseif {$kind eq "macro"} {
-                set count [expr {max(0, int(floor(($::eco_clock_target - $::eco_clock_macro_lead - $latest) / $stage)))}]
-            } elseif {$latest < $::eco_clock_target - $::eco_clock_band && $kind ne "tck"
-                      && ![string match clock_output_* [$inst getName]]} {
+                set count [expr {max(0, int(round(($::eco_clock_target - $::eco_clock_macro_lead - $latest) / $stage)))}]
+            } elseif {$latest < $::eco_clock_target - $::eco_clock_band && $kind ne "tck"} {
                 set count [expr {int(floor(($::eco_clock_target - $latest) / $stage))}]
             }
             if {$count == 0} {
