@@ -414,6 +414,18 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - SIGNOFF FAIL, 26 passed: setup on one ADC pad to scan flop crossing, port skew 0.521 ns in
        capture; own insertion check fails on skew (clk_core 2.520 to 3.462 ns, 0.942 ns); equiv,
        electrical, rtl, lvs, drc and ir pass (``signoff-10.rst``)
+   * - signoff-11
+     - route 9's stages, ECO to sign-off at 93557f4
+     - both ECO passes, final trim, GDS, ``make signoff``
+     - +0.087 (sign-off's timing reports, capture; func and mbist +0.298)
+     - 0.000
+     - +0.100 / +0.073
+     - 88
+     - 0 router
+     - 59.2%
+     - sign-off command killed for want of memory after 23 groups passed, slack 72 of 72 and
+       clocks 38 of 38 among them (rtl, mutants, routing, drc and lvs not finished); own
+       insertion check fails on skew (clk_core 2.738 to 3.487 ns, 0.750 ns) (``signoff-11.rst``)
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, ``place.png`` the placed chip of ci-4,
 ``route.png`` the routed chip of route-1, ``route-2.png`` that of route-2, ``route-4.png`` and
@@ -430,6 +442,6 @@ its probe route-7g; ``release-1.0.rst`` the release run; ``route-8.rst`` release
 build; ``signoff-9.rst`` its ECO, trim and sign-off; ``drc-full-1.rst`` the kit's whole DRC deck, extra rules included, on release 1.0's GDS
 (drc passed, 0 violations, 16,087 s); ``drc-full-2.rst`` the same deck on signoff-9's layout
 (0 violations, 8,041 s); ``route-9.rst`` release 1.1's build with clock tree attempt 3 to the
-routed database and ``signoff-10.rst`` its ECO, trim and sign-off; ``clock-4.rst`` the core clock tree's attempts 2 and 3 at
+routed database and ``signoff-10.rst`` and ``signoff-11.rst`` its ECO, trim and sign-off runs; ``clock-4.rst`` the core clock tree's attempts 2 and 3 at
 the tree and global route stages, with their changes in ``clock-4-attempt2.diff`` and
 ``clock-4-attempt3.diff``.
