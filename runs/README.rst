@@ -426,6 +426,17 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - sign-off command killed for want of memory after 23 groups passed, slack 72 of 72 and
        clocks 38 of 38 among them (rtl, mutants, routing, drc and lvs not finished); own
        insertion check fails on skew (clk_core 2.738 to 3.487 ns, 0.750 ns) (``signoff-11.rst``)
+   * - signoff-12
+     - route 9's stages, ECO to GDS at 7f9e6cf
+     - both ECO passes, final trim, GDS; sign-off slack and clocks only
+     - +0.308 (sign-off, every mode)
+     - 0.000
+     - +0.106 / +0.078
+     - 88
+     - 0 router
+     -
+     - slack 72 of 72, clocks 38 of 38 (``--only``, not a sign-off); own insertion check passes
+       on the trimmed database (clk_core 2.874 to 3.345 ns, skew 0.471 ns) (``signoff-12.rst``)
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, ``place.png`` the placed chip of ci-4,
 ``route.png`` the routed chip of route-1, ``route-2.png`` that of route-2, ``route-4.png`` and
@@ -442,6 +453,6 @@ its probe route-7g; ``release-1.0.rst`` the release run; ``route-8.rst`` release
 build; ``signoff-9.rst`` its ECO, trim and sign-off; ``drc-full-1.rst`` the kit's whole DRC deck, extra rules included, on release 1.0's GDS
 (drc passed, 0 violations, 16,087 s); ``drc-full-2.rst`` the same deck on signoff-9's layout
 (0 violations, 8,041 s); ``route-9.rst`` release 1.1's build with clock tree attempt 3 to the
-routed database and ``signoff-10.rst`` and ``signoff-11.rst`` its ECO, trim and sign-off runs; ``clock-4.rst`` the core clock tree's attempts 2 and 3 at
+routed database and ``signoff-10.rst``, ``signoff-11.rst`` and ``signoff-12.rst`` its ECO, trim and sign-off runs; ``clock-4.rst`` the core clock tree's attempts 2 and 3 at
 the tree and global route stages, with their changes in ``clock-4-attempt2.diff`` and
 ``clock-4-attempt3.diff``.
