@@ -15,15 +15,11 @@ set block [ord::get_db_block]
 # clk_adc (its functional input delay) and captured by clk_core then falls under the crossings'
 # 10 ns maximum delay. No mode has that path: in func the registers take clk_adc alone, and in
 # shift and capture they take clk_core alone with the inputs timed against clk_core, which this
-# view keeps. On signoff-9's databases it bound the ADC capture inputs' setup slack to about
-# 1.0 ns, so that hold repair left them, and sign-off read -0.0075 ns of hold there in shift and
-# capture. The exception is written with the SDC that this stage writes, and so reaches the
-# hand-off's implementation view too; the sign-off modes never had the path.
-# It ends at the ADC capture registers' data and scan data pins alone. Release 1.1's run ended it
-# at clk_core, which also hid the func mode's real crossing from the ADC pads, as scan inputs,
-# into the first scan flops of the core chains: the ECO's hold repair then padded
-# adc_main_data[7]'s path to u_hilbert_iq/matched_product[13]/SCD, and sign-off read -0.114 ns
-# of setup there against the crossing's 10 ns.
+# view keeps. Left in, it holds the capture inputs' setup slack near 1 ns, so that hold repair
+# leaves them. The exception ends at the capture registers' data and scan data pins and only
+# where clk_core captures them. The registers' own clk_adc paths from the ADC bus's input delays,
+# and the ADC pads' paths as scan inputs into the core chains, keep their checks. It is written
+# with the SDC that this stage writes, and so reaches the hand-off's implementation view too.
 set adc_data_pads [get_pins -quiet {u_pad_adc_main_*/p2c u_pad_adc_aux_*/p2c}]
 if {[llength $adc_data_pads] != 30} {
     error "[llength $adc_data_pads] ADC data pad outputs found, not 30"
@@ -32,7 +28,8 @@ set adc_capture_pins [get_pins -quiet {u_core/u_adc_capture/*/D u_core/u_adc_cap
 if {[llength $adc_capture_pins] == 0} {
     error "no ADC capture register pins found"
 }
-set_false_path -from [get_clocks clk_adc] -through $adc_data_pads -to $adc_capture_pins
+set_false_path -from [get_clocks clk_adc] -through $adc_data_pads -through $adc_capture_pins \
+    -to [get_clocks clk_core]
 
 # Read the routed parasitics
 # Placement estimates first, so that the resizer has a parasitics source for the nets that it

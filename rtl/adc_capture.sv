@@ -40,7 +40,9 @@ module adc_capture (
   // Detect the rising edge
   assign sweep_edge = sweep_start_synced & ~sweep_start_previous;
 
-  // Stretch flush to two cycles and toggle the sweep marker
+  // Toggle the sweep marker, and flush the write side one cycle later
+  // The core's read side must see the toggle before the write pointer's reset, and the write
+  // side still leaves reset three edges after the flush begins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_start_previous <= 1'b0;
@@ -50,7 +52,7 @@ module adc_capture (
     end else begin
       sweep_start_previous <= sweep_start_synced;
       flush_first <= sweep_edge;
-      flush_register <= sweep_edge | flush_first;
+      flush_register <= flush_first;
       sweep_toggle <= sweep_toggle ^ sweep_edge;
     end
   end

@@ -96,6 +96,7 @@ module pnc_core #(
 
   // Sample FIFO
   logic        read_run;
+  logic        read_flush;
   logic        fifo_ready;
   logic [29:0] fifo_word;
   logic        fifo_overflow;
@@ -110,6 +111,7 @@ module pnc_core #(
     .test_mode   (test_mode),
     .write_data  (adc_word),
     .read_run    (read_run),
+    .read_flush  (read_flush),
     .ready       (fifo_ready),
     .read_data   (fifo_word),
     .overflow    (fifo_overflow),
@@ -118,10 +120,13 @@ module pnc_core #(
 
   // Sweep control
   logic        bist_busy;
+  logic        sweep_begin;
   logic        sample_start;
   logic        clear;
   logic        clear_next;
   logic        sweep_latch;
+  logic        sweep_overflow;
+  logic        sweep_underflow;
   logic        sweep_bad;
   logic        running;
   logic [15:0] sweep_count;
@@ -135,10 +140,14 @@ module pnc_core #(
     .fifo_underflow (fifo_underflow),
     .bist_busy      (bist_busy),
     .read_run       (read_run),
+    .read_flush     (read_flush),
+    .sweep_begin    (sweep_begin),
     .sample_start   (sample_start),
     .clear          (clear),
     .clear_next     (clear_next),
     .sweep_latch    (sweep_latch),
+    .sweep_overflow (sweep_overflow),
+    .sweep_underflow (sweep_underflow),
     .sweep_bad      (sweep_bad),
     .running        (running),
     .sweep_count    (sweep_count)
@@ -151,7 +160,7 @@ module pnc_core #(
   overrange_flags u_overrange_flags (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
-    .sample_start    (sample_start),
+    .sweep_begin     (sweep_begin),
     .running         (running),
     .main_ovr        (fifo_word[29]),
     .aux_ovr         (fifo_word[14]),
@@ -159,14 +168,12 @@ module pnc_core #(
     .aux_ovr_sticky  (aux_ovr_sticky)
   );
 
-  // FIFO errors of the current sweep
-  // The write side keeps writing while no sweep reads, so the FIFO overflows while idle; the
-  // flags count only while a sweep runs.
-  logic sweep_overflow;
-  logic sweep_underflow;
+  // Show the FIFO errors while the sweep runs
+  logic status_overflow;
+  logic status_underflow;
 
-  assign sweep_overflow = fifo_overflow & running;
-  assign sweep_underflow = fifo_underflow & running;
+  assign status_overflow = sweep_overflow & running;
+  assign status_underflow = sweep_underflow & running;
 
   // Register port
   logic [6:0]           n0;
@@ -187,8 +194,8 @@ module pnc_core #(
     .mosi             (spi_mosi),
     .miso             (spi_miso),
     .sweep_latch      (sweep_latch),
-    .status_overflow  (sweep_overflow),
-    .status_underflow (sweep_underflow),
+    .status_overflow  (status_overflow),
+    .status_underflow (status_underflow),
     .status_main_ovr  (main_ovr_sticky),
     .status_aux_ovr   (aux_ovr_sticky),
     .status_running   (running),

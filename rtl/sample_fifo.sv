@@ -9,6 +9,7 @@ module sample_fifo (
   input  logic        test_mode,
   input  logic [29:0] write_data,
   input  logic        read_run,
+  input  logic        read_flush,
   output logic        ready,
   output logic [29:0] read_data,
   output logic        overflow,
@@ -21,8 +22,6 @@ module sample_fifo (
 
   logic                     write_reset_request_n;
   logic                     write_reset_n;
-  logic                     read_reset_request_n;
-  logic                     read_reset_n;
 
   logic [DEPTH-1:0][29:0]   memory;
 
@@ -40,24 +39,16 @@ module sample_fifo (
   logic [POINTER_WIDTH-1:0] write_pointer_synced;
   logic [POINTER_WIDTH-1:0] level;
   logic                     empty;
-  logic                     read_request;
+  logic                     flush_settle;
 
-  // Reset each side on its domain reset or a flush
+  // Reset the write side on its domain reset or a flush
   assign write_reset_request_n = write_rst_n & ~flush;
-  assign read_reset_request_n = read_rst_n & ~flush;
 
   reset_sync u_write_reset_sync (
     .clk       (write_clk),
     .rst_n_in  (write_reset_request_n),
     .test_mode (test_mode),
     .rst_n_out (write_reset_n)
-  );
-
-  reset_sync u_read_reset_sync (
-    .clk       (read_clk),
-    .rst_n_in  (read_reset_request_n),
-    .test_mode (test_mode),
-    .rst_n_out (read_reset_n)
   );
 
   // Write side
@@ -99,14 +90,14 @@ module sample_fifo (
 
   sync_2ff #(.WIDTH(POINTER_WIDTH)) u_write_pointer_sync (
     .clk   (read_clk),
-    .rst_n (read_reset_n),
+    .rst_n (read_rst_n),
     .d     (write_gray),
     .q     (write_gray_synced)
   );
 
   sync_2ff u_overflow_sync (
     .clk   (read_clk),
-    .rst_n (read_reset_n),
+    .rst_n (read_rst_n),
     .d     (overflow_sticky),
     .q     (overflow)
   );
@@ -121,30 +112,44 @@ module sample_fifo (
 
   assign level = write_pointer_synced - read_pointer;
   assign empty = write_gray_synced == read_gray;
-  // Gate reads with ready, so that a read side which leaves a flush before the sweep control
-  // sees the new sweep cannot raise a false underflow.
-  assign read_request = read_run & ready;
   assign read_pointer_next = read_pointer + 1'b1;
 
+  // Ignore the level for a cycle after a flush
+  // The pointer synchroniser's second stage can still hold a word taken while the write pointer
+  // was reset.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      flush_settle <= 1'b0;
+    end else begin
+      flush_settle <= read_flush;
+    end
+  end
+
   // Hold off reading until the start level is reached
-  always_ff @(posedge read_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       ready <= 1'b0;
-    end else if (level >= START_LEVEL) begin
+    end else if (read_flush) begin
+      ready <= 1'b0;
+    end else if (!flush_settle && level >= START_LEVEL) begin
       ready <= 1'b1;
     end
   end
 
   // Read one word a cycle, repeating the last word when empty
-  always_ff @(posedge read_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       read_pointer <= '0;
       read_gray <= '0;
       read_data <= '0;
       underflow <= 1'b0;
-    end else if (read_request && empty) begin
+    end else if (read_flush) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      underflow <= 1'b0;
+    end else if (read_run && empty) begin
       underflow <= 1'b1;
-    end else if (read_request) begin
+    end else if (read_run) begin
       read_pointer <= read_pointer_next;
       read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
       read_data <= memory[read_pointer[3:0]];

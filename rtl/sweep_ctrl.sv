@@ -9,10 +9,14 @@ module sweep_ctrl (
   input  logic        fifo_underflow,
   input  logic        bist_busy,
   output logic        read_run,
+  output logic        read_flush,
+  output logic        sweep_begin,
   output logic        sample_start,
   output logic        clear,
   output logic        clear_next,
   output logic        sweep_latch,
+  output logic        sweep_overflow,
+  output logic        sweep_underflow,
   output logic        sweep_bad,
   output logic        running,
   output logic [15:0] sweep_count
@@ -30,7 +34,6 @@ module sweep_ctrl (
   logic      toggle_previous;
   logic      sweep_request;
   logic      run_begin;
-  logic      refill_begin;
 
   // Synchronize the sweep toggle
   sync_2ff u_toggle_sync (
@@ -55,7 +58,12 @@ module sweep_ctrl (
   end
 
   assign run_begin = state == REFILL && state_next == RUN;
-  assign refill_begin = state != REFILL && state_next == REFILL;
+  assign sweep_begin = run_begin;
+
+  // Empty the FIFO's read side on every toggle
+  // The write side's flush trails the toggle by an ADC cycle, so the read side never sees the
+  // write pointer's reset before the toggle.
+  assign read_flush = sweep_request;
 
   // The next value of clear, for the units that keep their own copy of it
   assign clear_next = state_next != RUN;
@@ -91,15 +99,22 @@ module sweep_ctrl (
     end
   end
 
-  // Mark a sweep that lost samples
+  // Hold the FIFO errors of the sweep
+  // They clear only when the next sweep runs, so that the last outputs of a bad sweep, which
+  // leave after RUN, are still marked invalid and record the error.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_bad <= 1'b0;
-    end else if (refill_begin) begin
-      sweep_bad <= 1'b0;
-    end else if (state == RUN && (fifo_overflow || fifo_underflow)) begin
-      sweep_bad <= 1'b1;
+      sweep_overflow <= 1'b0;
+      sweep_underflow <= 1'b0;
+    end else if (run_begin) begin
+      sweep_overflow <= 1'b0;
+      sweep_underflow <= 1'b0;
+    end else if (state == RUN) begin
+      sweep_overflow <= sweep_overflow | fifo_overflow;
+      sweep_underflow <= sweep_underflow | fifo_underflow;
     end
   end
+
+  assign sweep_bad = sweep_overflow | sweep_underflow;
 
 endmodule

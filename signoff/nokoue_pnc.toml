@@ -129,12 +129,6 @@ modes = ["func", "mbist"]
 reason = "rst_n asserts asynchronously and is released in each domain by its own reset_sync, two edges of that domain's clock after the pin rises. With test_mode at 0 the pin reaches no other flop's reset."
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core.u_adc_capture.flush_register"]
-to = ["u_core.u_sample_fifo.u_read_reset_sync.stage1", "u_core.u_sample_fifo.u_read_reset_sync.stage2"]
-reason = "The flush resets both FIFO sides. It comes from an ADC register and is released on the read side by the FIFO's own reset_sync, two core edges after it falls. In test_mode the flush is held off."
-
-[[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
 reason = "The TAP reset is asynchronous as in IEEE 1149.1 and clears the TAP and its data registers directly. The board holds TMS high while TRST rises, as the standard recommends. In Test-Logic-Reset with TMS high every TAP flop's next state equals its reset value, so a TCK edge at the release changes nothing."
