@@ -69,8 +69,9 @@ were judged on the routed layouts of runs route-1, route-2, route-4 and route-5.
      - One FIFO overflow left every later sweep invalid, because the ADC cannot be held back to
        recentre the FIFO.
      - serious
-     - Flush at each sweep start by resetting both sides through their reset synchronisers. Read
-       start at half full less the synchroniser lag.
+     - Flush at each sweep start. The write side is reset through its reset synchroniser, and
+       sweep control clears the read side when it sees the toggle. Read start at half full less
+       the synchroniser lag.
      - bench run fifo (ADC clock offset until overflow, then a sweep start)
    * - R8
      - In the test modes the ADC sinks sat about 1.1 ns below the core leaves, outside the skew

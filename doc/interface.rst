@@ -250,7 +250,8 @@ All figures hold at the pins, at both corners, with a board load of 5 pF on ever
      - Stable from 20 ns before to 20 ns after the edge.
    * - ``spi_miso``
      - falling ``spi_sck``
-     - Valid within 45 ns of the edge. The host samples it at the next rising edge.
+     - Valid within 45 ns of the edge. The host samples it at the next rising edge. It is 0
+       within 45 ns of ``spi_cs_n`` rising.
    * - ``sweep_start``
      - asynchronous
      - High and low for at least 20 ns each (two ``adc_clk`` periods).
@@ -290,11 +291,11 @@ A write is performed when the 40th bit is sampled. If ``spi_cs_n`` rises earlier
 dropped. Bits after the 40th are ignored until ``spi_cs_n`` rises, so each access needs its own
 select.
 
-A read captures the register two core cycles after the 8th bit (the address LSB) is sampled and shifts it out on
-``spi_miso`` from the following falling SCK edge, MSB first, one bit per falling edge. The host
-reads bit 31 at the 9th rising edge and bit 0 at the 40th. The data bits that the host sends
-during a read are ignored. ``spi_miso`` is 0 while ``spi_cs_n`` is high and outside the 32 data
-bits.
+A read captures the register in one core cycle, 30 to 50 ns after the 8th rising SCK edge (the
+address LSB), and shifts it out on ``spi_miso`` from the following falling SCK edge, MSB first,
+one bit per falling edge. The host reads bit 31 at the 9th rising edge and bit 0 at the 40th. The
+data bits that the host sends during a read are ignored. ``spi_miso`` is 0 while ``spi_cs_n`` is
+high and outside the 32 data bits. During a write it stays 0.
 
 Unmapped addresses read 0, and writes to them and to read-only registers are ignored. Register
 bits that the map does not list read 0 and ignore writes.
@@ -384,7 +385,8 @@ from the next output of lane k whose computation starts after the write.
      - sweep_bad
      - samples of the current sweep are marked invalid after a FIFO error
 
-Bits 0 to 3 are sticky and clear at the next sweep start.
+Bits 0 to 3 and bit 6 are sticky. The next sweep start clears them when bit 4 rises. Bits 0 and
+1 read 1 only while bit 4 is 1.
 
 
 JTAG TAP
@@ -463,11 +465,13 @@ MBIST_CTRL and MBIST_STATUS
      - 8 to 0
      - fail flag of macro i, sticky for the run
 
-Capture-DR of MBIST_CTRL loads the current mask with bit 9 = 0. Update-DR with bit 9 = 1 stores
+Capture-DR of MBIST_CTRL loads the mask of the last Update-DR with bit 9 = 1, even one that was
+ignored, or 0 after ``rst_n``, with bit 9 = 0. Update-DR with bit 9 = 1 stores
 the mask and starts a run, and with bit 9 = 0 it does nothing. MBIST_STATUS loads at Capture-DR
 and ignores Update-DR. Pass and fail are sampled into the TCK domain once the synchronised done
 is 1, so they are valid in every capture after the first one in which done reads 1. After a core
-reset the status reads not done, pass 0 and every fail flag 0.
+reset the status reads not done, pass 0 and every fail flag 0. With LANES lanes, the mask has
+LANES + 6 bits with start above it, and the status has LANES + 10 bits in the same order.
 
 Boundary-scan register
 ----------------------
@@ -531,7 +535,8 @@ long. Between frames ``out_valid``, ``out_frame`` and ``out_data`` are 0.
    * - Byte
      - Content
    * - H0
-     - frame number, counted from 0 after reset, low 8 bits
+     - frame number, counted from 0 after reset, low 8 bits. Every frame that the framer begins
+       counts, also one that a BIST start aborts before its first byte.
    * - H1
      - sweep number of the frame's last sample, low 8 bits of the count of sweeps started since
        reset (1 for the first)
@@ -539,7 +544,8 @@ long. Between frames ``out_valid``, ``out_frame`` and ``out_data`` are 0.
      - index j of the first sample of that sweep if it lies in this frame, else 0xFF
    * - H3
      - status {4'b0, aux_ovr, main_ovr, underflow, overflow} of the sweep of H1, as seen when the
-       header is formed
+       header is formed. For a sweep that has ended, its flags as they stood at its last sample
+       in the frame.
 
 The payload follows the header, lane 0 first. For each lane, samples j = 0 to S - 1 follow in
 order, each as four bytes I[15:8], I[7:0], Q[15:8], Q[7:0]. A sample that is not valid (filling,
@@ -567,7 +573,7 @@ Requests that meet
      - The output in computation may use the old taps, the new or a mix. Every later output uses
        the new taps.
    * - SPI read of a register that changes
-     - All 32 bits come from the one cycle in which the address LSB is sampled.
+     - All 32 bits come from that one cycle (SPI port).
    * - TAP and SPI
      - They share no register, so their order is free. STATUS bit 5 and MBIST_STATUS busy report
        the same engine.
@@ -599,7 +605,8 @@ Requests that meet
      - The output pads follow the BSR, and the core keeps running on the input pads.
    * - SPI transfer during core reset
      - Ignored, with ``spi_miso`` at 0. A transfer still open when core reset ends is ignored up
-       to the next rising edge of ``spi_cs_n``.
+       to the next rising edge of ``spi_cs_n``. A transfer whose ``spi_cs_n`` falls in the last
+       ``clk_core`` cycle before core reset ends may be performed or ignored.
    * - ADC words during ADC reset or flush
      - Not written.
    * - access in the first cycle after a reset ends

@@ -431,19 +431,24 @@ Sweep start
    * - e1
      - second stage becomes 1
    * - e2
-     - flush becomes 1, and ``sweep_toggle`` changes (it crosses to the core through ``sync_2ff``)
+     - ``sweep_toggle`` changes (it crosses to the core through ``sync_2ff``)
+   * - e3
+     - flush becomes 1
    * - e4
-     - flush returns to 0 after two cycles
+     - flush returns to 0 after one cycle
    * - e6
      - the write side leaves reset, and the pad registers capture sample t = 0
    * - e7
      - sample t = 0 is written into the FIFO
 
 Sample t = 0 is therefore the ADC word present at the pins at the rising edge e6. Flush resets
-both FIFO sides asynchronously through their reset synchronisers (write side ``adc_rst_n`` and
-not flush, read side ``core_rst_n`` and not flush), and the pointers are never jumped. The flush
-clears the read side's ``ready`` before the toggle reaches ``sweep_ctrl``, so a new sweep never
-sees the old sweep's ``ready``.
+the write side through its reset synchroniser (``adc_rst_n`` and not flush), and the pointers are
+never jumped. The read side is never reset by the flush. ``sweep_ctrl`` clears its pointer,
+``ready`` and ``underflow`` synchronously in the cycle in which it sees the toggle, so a new sweep
+never sees the old sweep's ``ready``. The flush trails the toggle by one ADC cycle, so the read
+side's synchroniser cannot show the write pointer's reset before ``sweep_ctrl`` sees the toggle,
+and ``ready`` ignores the fill level for one cycle after the clear, while the synchroniser's
+second stage may still hold a word taken during the reset.
 
 ``sweep_ctrl`` has three states:
 
@@ -485,18 +490,20 @@ dropped and the sticky ``overflow`` flag is set. It crosses to the core through 
 After its reset the read side waits until the synchronised fill level reaches 6 (half full less
 the two-cycle synchroniser lag) and reports ``ready``. From the first RUN cycle it reads one word
 every core cycle. When it finds the FIFO empty it does not advance, delivers the previous word
-again and sets the sticky ``underflow`` flag. The FIFO reset clears both flags. The write side
-keeps writing while no sweep reads, so the FIFO overflows whenever the core is idle; STATUS and
-the H3 flags therefore show both flags only while ``running`` is 1, that is in the sweep that
-saw them.
+again and sets the sticky ``underflow`` flag. The flush clears ``overflow`` and the read side's
+clear clears ``underflow``. The write side keeps writing while no sweep reads, so the FIFO
+overflows whenever the core is idle. ``sweep_ctrl`` takes both flags only in RUN and holds them
+until the next sweep enters RUN. STATUS therefore shows both flags only while ``running`` is 1,
+and H3 those of the sweep of H1.
 
-``sweep_bad`` is set when RUN sees the synchronised overflow or underflow and is cleared on entry
-to REFILL. Every lane sample written while it is set is invalid, so the rest of the sweep's frames
-carry the invalid code. The next sweep start recentres the FIFO.
+``sweep_bad`` is 1 while ``sweep_ctrl`` holds either flag, from the cycle after RUN sees the
+synchronised overflow or underflow until the next sweep enters RUN. Every lane sample written
+while it is set is invalid, so the rest of the sweep's frames carry the invalid code, the output
+that a lane gives in the first cycle after RUN included. The next sweep start recentres the FIFO.
 
 The ADC clock shares the core clock's board reference, so the FIFO absorbs only phase and drift.
-The level settles near 8 words, which leaves about 7 words of drift either way. With the ADC
-clock 20 ppm off, a sweep can last about 350,000 samples before an error.
+The synchronisers' lag leaves about 5 words of drift toward full and 6 toward empty, so with the
+ADC clock 20 ppm off a sweep lasts about 260,000 samples before an error.
 
 Validity
 --------
@@ -624,7 +631,8 @@ flight is cut off and ``out_valid`` falls), every SPI register and the MBIST eng
 aborted and reads not done, pass 0, fail 0). It leaves the TAP, its IR and the BSR as they are,
 so an EXTEST in force stays in force. After the release the chip stays idle until the next rising
 edge of ``sweep_start``. If ``sweep_start`` is already high when the ADC domain leaves reset, that
-is seen as a rising edge and a sweep starts. The three domains leave reset at different times,
+is seen as a rising edge and a sweep starts. e0 is then the third rising edge of ``adc_clk`` after
+``rst_n`` rises. The three domains leave reset at different times,
 and a request that reaches a domain still in reset is ignored as follows.
 
 ``jtag_trst_n`` alone resets the TAP only. A BIST run in progress continues, and the core keeps
