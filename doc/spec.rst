@@ -616,9 +616,9 @@ Resets
      - 40 ns
      - asynchronous
    * - flush
-     - both sides of the FIFO
-     - two ADC cycles, internal
-     - as ``rst_n``, two edges of each side's clock after flush falls
+     - the FIFO's write side
+     - one ADC cycle, internal
+     - as ``rst_n``, two ``adc_clk`` edges after flush falls
 
 Every flop behind ``rst_n`` clears asynchronously when it falls. The 100 ns cover ten cycles of
 clk_core and clk_adc and two and a half of TCK, so the TCK side of the handshake is held over two
