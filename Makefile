@@ -55,7 +55,8 @@ place: global-place
 
 # Clock tree and timing repair
 cts: place
-	$(STAGE) cts build/stamps/place.sha flow/backend.mk flow/cts_repair.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl flow/output_lag.tcl \
+	$(STAGE) cts build/stamps/place.sha flow/backend.mk flow/cts_repair.tcl flow/adc_exception.tcl flow/clock_trunk.tcl \
+		flow/clock_leaves.tcl flow/output_lag.tcl \
 		scripts/check_test_mode_case.tcl -- \
 		sh -c '$(ORFS) do-4_1_cts do-4_cts && $(TEST_MODE_CHECK)'
 
@@ -107,7 +108,7 @@ ECO_PASS = mkdir -p $(ECO) && \
 		ECO_SPEF_FAST=$(CURDIR)/$(ECO)/$(1)_fast_1p32V_m40C.spef && \
 	grep -q "^eco: wrote $(2).odb" build/flow/logs/ihp-sg13g2/nokoue_pnc/base/$(3).log
 eco: route
-	$(STAGE) eco build/stamps/route.sha flow/eco.tcl flow/eco_clock.tcl scripts/write_views.tcl scripts/router_markers.tcl \
+	$(STAGE) eco build/stamps/route.sha flow/eco.tcl flow/eco_clock.tcl flow/adc_exception.tcl scripts/write_views.tcl scripts/router_markers.tcl \
 		scripts/spef_scale.py -- \
 		sh -c '$(call ECO_PASS,5_route_routed,5_route_eco1,5_4_eco)'
 eco2: eco
@@ -118,7 +119,7 @@ eco2: eco
 # decode of a database made before its correction, and the hold endpoints and macro inputs still
 # short of their goals (flow/eco_trim.tcl)
 trim: eco2
-	$(STAGE) trim build/stamps/eco2.sha flow/eco_trim.tcl scripts/router_markers.tcl scripts/write_views.tcl \
+	$(STAGE) trim build/stamps/eco2.sha flow/eco_trim.tcl flow/adc_exception.tcl scripts/router_markers.tcl scripts/write_views.tcl \
 		scripts/spef_scale.py -- \
 		sh -c 'mkdir -p $(ECO) && \
 			{ $(call ECO_SPEF,slow_1p08V_125C,5_route_eco2) & $(call ECO_SPEF,fast_1p32V_m40C,5_route_eco2) & wait; } && \
@@ -494,6 +495,32 @@ handoff-sdc: $(VIEW_STAGE)
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc \
 		constraints/nokoue_pnc.tcl $(HANDOFF)/sdc/
 	cp $(VIEW_SDC) $(HANDOFF)/sdc/nokoue_pnc_flow.sdc
+
+# The flow SDC's ADC input exception must leave the ADC bus's clk_adc paths timed
+# The bad target reads the tree's database with the exception ended at the capture pins for any
+# clock, and with none at all.
+ADC_EXCEPTION_CHECK = openroad -exit -no_init -threads 4 scripts/check_adc_exception.tcl
+ADC_EXCEPTION_BAD := build/reports/adc_exception
+
+.PHONY: check-adc-exception check-adc-exception-bad
+check-adc-exception: $(VIEW_STAGE)
+	CHECK_ODB=$(VIEW_ODB) CHECK_SDC=$(VIEW_SDC) $(ADC_EXCEPTION_CHECK)
+
+check-adc-exception-bad: cts
+	mkdir -p $(ADC_EXCEPTION_BAD)
+	CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CHECK_EXCEPTION=flow/adc_exception.tcl \
+		$(ADC_EXCEPTION_CHECK) > $(ADC_EXCEPTION_BAD)/good.log 2>&1
+	grep -q "^check_adc_exception: PASS" $(ADC_EXCEPTION_BAD)/good.log
+	! CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc \
+		CHECK_EXCEPTION=tests/cases/adc_exception/any_clock.tcl \
+		$(ADC_EXCEPTION_CHECK) > $(ADC_EXCEPTION_BAD)/any_clock.log 2>&1
+	grep -q "^check_adc_exception: FAIL max delay paths from the ADC bus into clk_adc reach 0 of 30" \
+		$(ADC_EXCEPTION_BAD)/any_clock.log
+	! CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc \
+		$(ADC_EXCEPTION_CHECK) > $(ADC_EXCEPTION_BAD)/none.log 2>&1
+	grep -q "^check_adc_exception: FAIL .*paths from clk_adc into clk_core remain at 30 capture pins" \
+		$(ADC_EXCEPTION_BAD)/none.log
+	@echo "check-adc-exception-bad: the check failed on the exception for any clock and on none, as it must"
 
 # Scan chain description for production test
 # A failed trace removes the file, so that the test below judges every run.

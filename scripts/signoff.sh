@@ -73,6 +73,7 @@ part utilization "$MAKE" --no-print-directory "${BUILT[@]}" utilization
 part signal-layers "$MAKE" --no-print-directory "${BUILT[@]}" check-signal-layers
 part output-window "$MAKE" --no-print-directory "${BUILT[@]}" output-window
 part spares "$MAKE" --no-print-directory "${BUILT[@]}" handoff-spares
+part adc-exception "$MAKE" --no-print-directory "${BUILT[@]}" check-adc-exception
 
 # Run the test modes' power and supply drop on the final database
 part test-power "$MAKE" --no-print-directory "${BUILT[@]}" test-power
