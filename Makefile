@@ -16,7 +16,7 @@ FLOORPLAN_HOOKS := flow/floorplan_size.tcl flow/pads.tcl flow/macros.tcl flow/pd
 
 .PHONY: all cases model-check bench-design synth floorplan global-place place cts global-route route eco eco2 trim finish \
 	check-floorplan \
-	check-floorplan-bad timing-place check-timing-place check-timing-bad scan-chains check-scan-bad sim-mbist sim-reset picture-place cell-counts early ci clean
+	check-floorplan-bad timing-place check-timing-place check-timing-bad scan-chains check-scan-bad sim-mbist sim-reset sim-flush picture-place cell-counts early ci clean
 
 all: place
 
@@ -269,6 +269,10 @@ check-mbist-svf-bad: $(MBIST_SYNTH)
 # Four-state reset simulation of the netlist
 sim-reset: synth
 	NETLIST=$(NETLIST) scripts/sim_reset_x.sh
+
+# Four-state simulation of the FIFO flush against sweep control, with metastability injected
+sim-flush:
+	scripts/sim_flush.sh
 
 # Scan shift through every chain, on the final netlist unless NETLIST is given
 # Neither target builds a flow stage, so the netlist and the chain description must exist.

@@ -43,6 +43,9 @@ step tools bash -c 'for tool in signoff verilator yosys openroad python3 make; d
 # Check the reference model
 step model make --no-print-directory model-check
 
+# Simulate the FIFO flush against sweep control in four states
+step flush make --no-print-directory sim-flush
+
 # Check the lock, the design description, the bench, the mutants and coverage
 step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 

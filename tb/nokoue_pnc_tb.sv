@@ -37,6 +37,7 @@ module nokoue_pnc_tb;
   localparam int MODE_CLEAN = 0;
   localparam int MODE_ERROR = 1;
   localparam int MODE_VALIDITY = 2;
+  localparam int MODE_ALL_INVALID = 3;
 
   // ADC driver modes
   localparam int DRIVE_STREAM = 0;
@@ -479,6 +480,7 @@ module nokoue_pnc_tb;
   logic start_sampled = 1'b0;
   int inject_main_first = -1;
   int inject_aux_first = -1;
+  bit overrange_all = 1'b0;
   int sweep_edges_seen = 0;
 
   // Word that the stream puts on the pins for the next edge
@@ -490,6 +492,10 @@ module nokoue_pnc_tb;
     word = adc_words[stream_slot * ADC_DEPTH + index];
     if (inject_main_first >= 0 && stream_next >= inject_main_first && stream_next < inject_main_first + 10) word[29] = 1'b1;
     if (inject_aux_first >= 0 && stream_next >= inject_aux_first && stream_next < inject_aux_first + 10) word[14] = 1'b1;
+    if (overrange_all) begin
+      word[29] = 1'b1;
+      word[14] = 1'b1;
+    end
     return word;
   endfunction
 
@@ -556,6 +562,8 @@ module nokoue_pnc_tb;
   int record_n0 [RECORDS];
   bit [7:0] record_flags_allowed [RECORDS];
   bit [7:0] record_flags_seen [RECORDS];
+  bit [7:0] record_error [RECORDS];
+  int record_boundary [RECORDS];
   int record_frames [RECORDS];
   int record_received [RECORDS][LANE_LIMIT];
   int record_compared [RECORDS][LANE_LIMIT];
@@ -582,6 +590,8 @@ module nokoue_pnc_tb;
     record_flags_allowed[record] = slot >= 0 ? slot_flags[slot] : 8'h00;
     if (mode == MODE_ERROR) record_flags_allowed[record] = 8'h0F;
     record_flags_seen[record] = 8'h00;
+    record_error[record] = 8'h00;
+    record_boundary[record] = -1;
     record_frames[record] = 0;
     for (int k = 0; k < LANE_LIMIT; k++) begin
       record_received[record][k] = 0;
@@ -717,6 +727,7 @@ module nokoue_pnc_tb;
   int frame_log_record [FRAME_LOG];
   int frame_log_boundary [FRAME_LOG];
   int frame_log_number [FRAME_LOG];
+  bit boundaries_at_zero = 1'b0;
 
   // Settle the open end of a sweep at a boundary, a reset or the end of a run
   // An invalid code is accepted only as the last output of a lane other than lane 0 before the
@@ -751,6 +762,9 @@ module nokoue_pnc_tb;
     if (value != INVALID && record_first_valid[record][lane] < 0) record_first_valid[record][lane] = m;
     if ((value[31:16] == 16'h8000) != (value[15:0] == 16'h8000))
       fail($sformatf("%s: 0x%08h carries half of the invalid code", where, value));
+
+    // Accept only the invalid code in a chain of short bad sweeps, checked by the frame
+    if (record_mode[record] == MODE_ALL_INVALID) return;
 
     // Reject anything after a held invalid code
     if (record_tail[record][lane] > 0) begin
@@ -842,6 +856,10 @@ module nokoue_pnc_tb;
       if (record == old_record) fail($sformatf("frame %0d: boundary without a new sweep number", number));
       if (old_record >= 0 && record_number[record] <= record_number[old_record])
         fail($sformatf("frame %0d: sweep %0d follows sweep %0d", number, sweep, record_number[old_record]));
+      if (boundaries_at_zero && boundary != 0)
+        fail($sformatf("frame %0d: sweep %0d begins at index %0d, and the cut plan of this part puts every sweep at index 0",
+                       number, sweep, boundary));
+      if (record_boundary[record] < 0) record_boundary[record] = boundary;
     end
 
     // Status flags of the frame's sweep
@@ -855,10 +873,19 @@ module nokoue_pnc_tb;
       for (int j = 0; j < samples_per_frame; j++) begin
         base = 4 + 4 * (k * samples_per_frame + j);
         value = {frame_bytes[base], frame_bytes[base + 1], frame_bytes[base + 2], frame_bytes[base + 3]};
+        if (record_mode[j < boundary ? old_record : record] == MODE_ALL_INVALID && value != INVALID)
+          fail($sformatf("frame %0d lane %0d sample %0d: 0x%08h in a chain of sweeps whose every output is invalid, expected 0x%08h",
+                         number, k, j, value, INVALID));
         if (j < boundary) check_sample(old_record, k, value);
         else check_sample(record, k, value);
       end
     end
+
+    // FIFO error flag of a sweep whose outputs in this frame follow its error
+    if (record_error[record] != 8'h00 && record_onset[record][0] >= 0 &&
+        (frame_bytes[3] & record_error[record]) != record_error[record])
+      fail($sformatf("frame %0d of sweep %0d: H3 0x%02h, expected FIFO flag 0x%02h, because lane 0 is invalid from output %0d after the FIFO error",
+                     number, sweep, frame_bytes[3], record_error[record], record_onset[record][0]));
     if (record != old_record) close_sweep(old_record, 1'b1);
     monitor_current = record;
     record_frames[record]++;
@@ -1624,6 +1651,7 @@ module nokoue_pnc_tb;
     // Underflow from a slow ADC clock
     start_sweep(0, MODE_ERROR, budget, record);
     record_budget[record] = budget;
+    record_error[record] = 8'h1 << STATUS_UNDERFLOW;
     wait (stream_captured >= 2000);
     progress("ADC clock 1% slow");
     adc_half = 0.505 * core_period;
@@ -1638,6 +1666,7 @@ module nokoue_pnc_tb;
     // Overflow from a fast ADC clock, with overrange flags after it
     start_sweep(0, MODE_ERROR, budget, record);
     record_budget[record] = budget;
+    record_error[record] = 8'h1 << STATUS_OVERFLOW;
     wait (stream_captured >= 1800);
     progress("ADC clock 1% fast");
     adc_half = 0.495 * core_period;
@@ -1658,6 +1687,7 @@ module nokoue_pnc_tb;
     // Underflow from a stopped ADC clock
     start_sweep(0, MODE_ERROR, budget, record);
     record_budget[record] = budget;
+    record_error[record] = 8'h1 << STATUS_UNDERFLOW;
     wait (stream_captured >= 2400);
     progress("ADC clock stopped for 300 ns");
     adc_stop = 1'b1;
@@ -1668,6 +1698,235 @@ module nokoue_pnc_tb;
     report_sweep(record);
     check_error_sweep(record, STATUS_UNDERFLOW);
     recentred_sweep();
+  endtask
+
+  // Step to the middle of the ADC cycle after a core edge
+  // With the ADC clock aligned by restore_adc_clock, every sweep start raised at such a point, or
+  // a whole number of core cycles after one, meets the same ADC and core edges.
+  task automatic align_sweep_start();
+    @(posedge clk_core);
+    #(adc_phase + 0.35 * core_period);
+  endtask
+
+  // Raise sweep_start at a given time for 40 ns
+  task automatic sweep_start_at(input realtime when, input int slot);
+    if ($realtime > when) fail($sformatf("sweep start at %0.3f us is already past", when / 1000.0));
+    #(when - $realtime);
+    next_slot = slot;
+    sweep_start = 1'b1;
+    #(40.0);
+    sweep_start = 1'b0;
+  endtask
+
+  // Open the record of a sweep that a FIFO error spoils
+  function automatic int new_bad_record(input int mode, input int flag);
+    int record;
+    record = new_record(0, mode, slot_outputs[0], slot_n0[0]);
+    record_error[record] = 8'h1 << flag;
+    record_flags_allowed[record] = slot_flags[0] | record_error[record];
+    return record;
+  endfunction
+
+  // Run the ADC clock 1% fast or slow for long enough to overflow or underflow the FIFO
+  task automatic spoil_sweep(input realtime when, input int flag);
+    localparam int OFFSET_CYCLES = 900;
+    if ($realtime > when) fail($sformatf("clock offset at %0.3f us is already past", when / 1000.0));
+    #(when - $realtime);
+    adc_half = (flag == STATUS_OVERFLOW ? 0.495 : 0.505) * core_period;
+    #(OFFSET_CYCLES * core_period);
+    restore_adc_clock();
+    expect_status(32'h53, 32'h50 | (32'h1 << flag), "STATUS after the ADC clock offset");
+  endtask
+
+  // STATUS in the first RUN cycle after a sweep whose words all carry both overrange bits
+  // Each trial starts a sweep of flagged words, then 1.5 us later a sweep of clean words, and reads
+  // STATUS so that the read captures one core cycle later in each trial. A read's 8th rising SCK
+  // edge comes 753 ns after its transfer's core edge, and the capture 30 to 50 ns after that
+  // (Nokoue-PNC interface, SPI port), so CAPTURE_CYCLES is 79.
+  // The clean sweeps send a few outputs before the filling rule's first valid one, so frames
+  // carry only the invalid code until the closing sweep.
+  task automatic test_status_at_start();
+    localparam int TRIALS = 20;
+    localparam int CAPTURE_CYCLES = 79;
+    localparam int FIRST_CAPTURE = 6;
+    localparam realtime TRIAL_SPACING = 5000.0;
+    localparam realtime CLEAN_DELAY = 1500.0;
+    logic [31:0] status [TRIALS];
+    realtime first_start;
+    int record;
+    int first_run;
+    string line;
+
+    load_case(0, "short");
+
+    // Begin with a sweep that has a header of its own, if none is filling
+    if (monitor_current < 0) begin
+      start_sweep(0, MODE_CLEAN, samples_per_frame, record);
+      finish_sweep(record);
+    end
+    restore_adc_clock();
+    align_sweep_start();
+    first_start = $realtime + 1000.0;
+    progress($sformatf("%0d trials of a flagged sweep, a clean sweep and a STATUS read around its first RUN cycle",
+                       TRIALS));
+    fork
+      for (int k = 0; k < TRIALS; k++) begin
+        record = new_record(0, MODE_ALL_INVALID, 0, slot_n0[0]);
+        record_flags_allowed[record] = 8'h0C;
+        #(first_start + k * TRIAL_SPACING - $realtime);
+        overrange_all = 1'b1;
+        sweep_start_at(first_start + k * TRIAL_SPACING, 0);
+        #(CLEAN_DELAY - 40.0 - 1.0);
+        overrange_all = 1'b0;
+        record = new_record(0, MODE_ALL_INVALID, 0, slot_n0[0]);
+        sweep_start_at(first_start + k * TRIAL_SPACING + CLEAN_DELAY, 0);
+      end
+      for (int k = 0; k < TRIALS; k++) begin
+        realtime read_edge;
+        read_edge = first_start + k * TRIAL_SPACING + CLEAN_DELAY - adc_phase - 0.35 * core_period +
+               (FIRST_CAPTURE + k - CAPTURE_CYCLES) * core_period;
+        #(read_edge - 1.0 - $realtime);
+        spi_read(ADDRESS_STATUS, status[k]);
+      end
+    join
+
+    // Find the first read that shows running after one that shows REFILL
+    line = "";
+    first_run = -1;
+    for (int k = 0; k < TRIALS; k++) begin
+      line = {line, $sformatf(" %02h", status[k][7:0])};
+      if (first_run < 0 && k > 0 && status[k][4] && !status[k - 1][4]) first_run = k;
+    end
+    progress($sformatf("STATUS captured %0d to %0d cycles after the clean sweep's start:%s", FIRST_CAPTURE,
+                       FIRST_CAPTURE + TRIALS - 1, line));
+    if (first_run < 0) fail($sformatf("no STATUS read fell on the first RUN cycle of the clean sweep:%s", line));
+    if (status[first_run - 1][3:2] != 2'b11)
+      fail($sformatf("STATUS 0x%02h in REFILL before the clean sweep, expected the flagged sweep's main_ovr and aux_ovr",
+                     status[first_run - 1][7:0]));
+    for (int k = first_run; k < TRIALS; k++) begin
+      if ((status[k] & 32'h7F) != 32'h10)
+        fail($sformatf("STATUS 0x%02h %0d cycles after the first RUN cycle of a sweep whose words carry no overrange bit, expected 0x10",
+                       status[k][7:0], k - first_run));
+    end
+    progress($sformatf("running rises at trial %0d, and every read in RUN shows 0x10", first_run));
+
+    // Clean sweep, whose frames must carry no overrange flag
+    start_sweep(0, MODE_CLEAN, OUTPUT_DEPTH, record);
+    finish_sweep(record);
+    if (record_flags_seen[record] != 8'h00) fail($sformatf("sweep after the trials has H3 flags 0x%02h", record_flags_seen[record]));
+  endtask
+
+  // H3 of a bad sweep's last frame when the next sweep start meets lane 0's last output
+  // After a core reset the buffer fills from index 0. Each bad sweep here sends exactly S outputs
+  // per lane, so its last lane 0 output opens index S - 1 and the next sweep begins at index 0 of
+  // the other half. At a sweep start spacing of CUT_LAST_OUTPUT cycles, that output leaves in the
+  // first cycle after RUN, and at up to 3 cycles more it leaves between the flush and the end of RUN.
+  // A last sweep, one cycle shorter, must send one output less, which shows that the spacing is
+  // exact. No header marks its start, so its outputs, all invalid, count with the sweep before it.
+  task automatic test_last_group();
+    localparam int CUT_LAST_OUTPUT = 2857;
+    localparam int SPOIL_START = 1500;
+    localparam int PROBE_SPOIL_START = 100;
+    localparam int PHASES = 5;
+    int records [2 * PHASES];
+    int flags [2 * PHASES];
+    realtime anchor;
+    int record;
+    int last;
+
+    load_case(0, "short");
+    align_core(0.6 * core_period);
+    pulse_core_reset(CORE_RESET_LENGTH);
+    apply_registers(0, 0);
+    wait_register_settle();
+    restore_adc_clock();
+    frames_forbidden = 1'b0;
+    boundaries_at_zero = 1'b1;
+    align_sweep_start();
+    anchor = $realtime;
+
+    // Cut each phase with an overflow and an underflow, the latest cut first
+    for (int trial = 0; trial < 2 * PHASES; trial++) begin
+      int phase;
+      phase = PHASES - 1 - trial / 2;
+      flags[trial] = trial[0] ? STATUS_UNDERFLOW : STATUS_OVERFLOW;
+      records[trial] = new_bad_record(MODE_ERROR, flags[trial]);
+      progress($sformatf("sweep %0d: %s, cut %0d cycles after its start", record_number[records[trial]],
+                         flags[trial] == STATUS_OVERFLOW ? "overflow" : "underflow", CUT_LAST_OUTPUT + phase));
+      sweep_start_at(anchor, 0);
+      spoil_sweep(anchor + SPOIL_START * core_period, flags[trial]);
+      anchor += (CUT_LAST_OUTPUT + phase) * core_period;
+    end
+
+    // Probe the spacing with a sweep one cycle shorter
+    record = new_bad_record(MODE_ALL_INVALID, STATUS_OVERFLOW);
+    progress($sformatf("sweep %0d: overflow from the start, cut %0d cycles after its start", record_number[record],
+                       CUT_LAST_OUTPUT - 1));
+    sweep_start_at(anchor, 0);
+    boundaries_at_zero = 1'b0;
+    spoil_sweep(anchor + PROBE_SPOIL_START * core_period, STATUS_OVERFLOW);
+    anchor += (CUT_LAST_OUTPUT - 1) * core_period;
+    record = new_record(0, MODE_CLEAN, slot_outputs[0], slot_n0[0]);
+    sweep_start_at(anchor, 0);
+    finish_sweep(record);
+
+    // Check that every bad sweep filled exactly one frame from index 0
+    for (int trial = 0; trial < 2 * PHASES; trial++) begin
+      last = trial == 2 * PHASES - 1;
+      report_sweep(records[trial]);
+      if (record_boundary[records[trial]] != 0 ||
+          record_received[records[trial]][0] != (last ? 2 * samples_per_frame - 1 : samples_per_frame))
+        fail($sformatf("sweep %0d began at index %0d with %0d lane 0 outputs, the cut plan needs index 0 and %0d",
+                       record_number[records[trial]], record_boundary[records[trial]],
+                       record_received[records[trial]][0], last ? 2 * samples_per_frame - 1 : samples_per_frame));
+      check_error_sweep(records[trial], flags[trial]);
+    end
+    if (record_boundary[record] != samples_per_frame - 1)
+      fail($sformatf("sweep %0d began at index %0d, so the sweep %0d cycles long sent %0d outputs, expected %0d",
+                     record_number[record], record_boundary[record], CUT_LAST_OUTPUT - 1, record_boundary[record],
+                     samples_per_frame - 1));
+    progress($sformatf("%0d bad sweeps each ended at index %0d with H3 showing its FIFO error, and one %0d cycles long ended at index %0d",
+                       2 * PHASES, samples_per_frame - 1, CUT_LAST_OUTPUT - 1, samples_per_frame - 2));
+  endtask
+
+  // Bad sweeps cut at every phase of lane 0's output period
+  // Each sweep of the chain loses samples long before its first valid output, so every output is
+  // the invalid code. Chain sweeps of 1500 to 1531 cycles put the next sweep start at each of the
+  // 32 cycles of the period. The first sweep is longer than a frame, so that a header marks its
+  // boundary. A header marks only one boundary, so each frame checks its samples for the
+  // invalid code alone.
+  task automatic test_bad_cuts();
+    localparam int CHAIN_CYCLES = 1500;
+    localparam int LONG_CYCLES = 3200;
+    localparam int SPOIL_START = 100;
+    realtime anchor;
+    int record;
+    int flag;
+    int first;
+
+    load_case(0, "short");
+    apply_registers(0, 0);
+    wait_register_settle();
+    restore_adc_clock();
+    frames_forbidden = 1'b0;
+    align_sweep_start();
+    anchor = $realtime;
+    for (int i = -1; i < 32; i++) begin
+      flag = i[0] ? STATUS_UNDERFLOW : STATUS_OVERFLOW;
+      record = new_bad_record(MODE_ALL_INVALID, flag);
+      if (i < 0) first = record;
+      progress($sformatf("sweep %0d: %s, cut %0d cycles after its start", record_number[record],
+                         flag == STATUS_OVERFLOW ? "overflow" : "underflow", i < 0 ? LONG_CYCLES : CHAIN_CYCLES + i));
+      sweep_start_at(anchor, 0);
+      spoil_sweep(anchor + SPOIL_START * core_period, flag);
+      anchor += (i < 0 ? LONG_CYCLES : CHAIN_CYCLES + i) * core_period;
+    end
+    record = new_record(0, MODE_CLEAN, slot_outputs[0], slot_n0[0]);
+    sweep_start_at(anchor, 0);
+    finish_sweep(record);
+    check_first_valid(record);
+    progress($sformatf("sweeps %0d to %0d: every output invalid, %0d frames in all", record_number[first],
+                       record_number[record] - 1, frames_checked));
   endtask
 
   // SPI register port
@@ -2163,11 +2422,21 @@ module nokoue_pnc_tb;
       "reset_core": test_reset_core();
       "reset_tap": test_reset_tap();
       "reset_all": test_reset_all();
-      "fifo": test_fifo();
+      "fifo": begin
+        test_fifo();
+        test_status_at_start();
+        test_last_group();
+      end
+      "status_at_start": test_status_at_start();
+      "last_group": test_last_group();
+      "bad_cuts": test_bad_cuts();
       "spi": test_spi();
       "tap": test_tap();
       "mbist_sweep": test_mbist_sweep();
-      "frames": test_frames();
+      "frames": begin
+        test_frames();
+        test_bad_cuts();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
