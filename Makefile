@@ -55,7 +55,7 @@ place: global-place
 
 # Clock tree and timing repair
 cts: place
-	$(STAGE) cts build/stamps/place.sha flow/backend.mk flow/cts_repair.tcl flow/adc_exception.tcl flow/clock_trunk.tcl \
+	$(STAGE) cts build/stamps/place.sha flow/backend.mk flow/cts_repair.tcl flow/view_exceptions.tcl flow/clock_trunk.tcl \
 		flow/clock_leaves.tcl flow/output_lag.tcl \
 		scripts/check_test_mode_case.tcl -- \
 		sh -c '$(ORFS) do-4_1_cts do-4_cts && $(TEST_MODE_CHECK)'
@@ -108,7 +108,7 @@ ECO_PASS = mkdir -p $(ECO) && \
 		ECO_SPEF_FAST=$(CURDIR)/$(ECO)/$(1)_fast_1p32V_m40C.spef && \
 	grep -q "^eco: wrote $(2).odb" build/flow/logs/ihp-sg13g2/nokoue_pnc/base/$(3).log
 eco: route
-	$(STAGE) eco build/stamps/route.sha flow/eco.tcl flow/eco_clock.tcl flow/adc_exception.tcl scripts/write_views.tcl scripts/router_markers.tcl \
+	$(STAGE) eco build/stamps/route.sha flow/eco.tcl flow/eco_clock.tcl flow/view_exceptions.tcl scripts/write_views.tcl scripts/router_markers.tcl \
 		scripts/spef_scale.py -- \
 		sh -c '$(call ECO_PASS,5_route_routed,5_route_eco1,5_4_eco)'
 eco2: eco
@@ -119,7 +119,7 @@ eco2: eco
 # decode of a database made before its correction, and the hold endpoints and macro inputs still
 # short of their goals (flow/eco_trim.tcl)
 trim: eco2
-	$(STAGE) trim build/stamps/eco2.sha flow/eco_trim.tcl flow/adc_exception.tcl scripts/router_markers.tcl scripts/write_views.tcl \
+	$(STAGE) trim build/stamps/eco2.sha flow/eco_trim.tcl flow/view_exceptions.tcl scripts/router_markers.tcl scripts/write_views.tcl \
 		scripts/spef_scale.py -- \
 		sh -c 'mkdir -p $(ECO) && \
 			{ $(call ECO_SPEF,slow_1p08V_125C,5_route_eco2) & $(call ECO_SPEF,fast_1p32V_m40C,5_route_eco2) & wait; } && \
@@ -512,7 +512,7 @@ check-adc-exception: $(VIEW_STAGE)
 
 check-adc-exception-bad: cts
 	mkdir -p $(ADC_EXCEPTION_BAD)
-	CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CHECK_EXCEPTION=flow/adc_exception.tcl \
+	CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CHECK_EXCEPTION=flow/view_exceptions.tcl \
 		$(ADC_EXCEPTION_CHECK) > $(ADC_EXCEPTION_BAD)/good.log 2>&1
 	grep -q "^check_adc_exception: PASS" $(ADC_EXCEPTION_BAD)/good.log
 	! CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc \

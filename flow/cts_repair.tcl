@@ -47,10 +47,10 @@ set ::clock_tree_built 1
 read_sdc $::env(NOKOUE_SDC)
 estimate_parasitics -placement
 
-# Drop the ADC inputs' crossing that only the implementation view has
-# Its setup slack would stop hold repair at the ADC capture inputs. The SDC that this stage
-# writes keeps the exception for the later stages.
-source $::env(FLOW_DIR)/adc_exception.tcl
+# Drop the paths that only the implementation view has
+# Left in, they stall hold repair on checks that no mode has. The SDC that this stage writes
+# keeps the exceptions for the later stages.
+source $::env(FLOW_DIR)/view_exceptions.tcl
 
 # Repair setup and hold at both corners
 puts [format "cts_repair: before repair, slow setup WNS %.3f ns, fast hold WNS %.3f ns" \

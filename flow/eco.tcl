@@ -9,8 +9,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set block [ord::get_db_block]
 
-# Drop the ADC inputs' crossing that only the implementation view has
-source [file join [file dirname [file normalize [info script]]] adc_exception.tcl]
+# Drop the paths that only the implementation view has
+source [file join [file dirname [file normalize [info script]]] view_exceptions.tcl]
 
 # Read the routed parasitics
 # Placement estimates first, so that the resizer has a parasitics source for the nets that it

@@ -13,8 +13,8 @@ load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Drop the ADC inputs' crossing that only the implementation view has
-source [file join [file dirname [file normalize [info script]]] adc_exception.tcl]
+# Drop the paths that only the implementation view has
+source [file join [file dirname [file normalize [info script]]] view_exceptions.tcl]
 
 # Read the second pass's extraction, the slow corner raised for the metal fill as in the ECO
 set trim_fill_factor 1.12
