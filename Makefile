@@ -501,8 +501,8 @@ handoff-sdc: $(VIEW_STAGE)
 	cp $(VIEW_SDC) $(HANDOFF)/sdc/nokoue_pnc_flow.sdc
 
 # The flow SDC's ADC input exception must leave the ADC bus's clk_adc paths timed
-# The bad target reads the tree's database with the exception ended at the capture pins for any
-# clock, and with none at all.
+# The bad target reads the tree's database with the flow's own SDC, with the exception, with it
+# ended at the capture pins for any clock, and with none at all.
 ADC_EXCEPTION_CHECK = openroad -exit -no_init -threads 4 scripts/check_adc_exception.tcl
 ADC_EXCEPTION_BAD := build/reports/adc_exception
 
@@ -512,15 +512,15 @@ check-adc-exception: $(VIEW_STAGE)
 
 check-adc-exception-bad: cts
 	mkdir -p $(ADC_EXCEPTION_BAD)
-	CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CHECK_EXCEPTION=flow/view_exceptions.tcl \
+	CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=flow/nokoue_pnc.sdc CHECK_EXCEPTION=flow/view_exceptions.tcl \
 		$(ADC_EXCEPTION_CHECK) > $(ADC_EXCEPTION_BAD)/good.log 2>&1
 	grep -q "^check_adc_exception: PASS" $(ADC_EXCEPTION_BAD)/good.log
-	! CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc \
+	! CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=flow/nokoue_pnc.sdc \
 		CHECK_EXCEPTION=tests/cases/adc_exception/any_clock.tcl \
 		$(ADC_EXCEPTION_CHECK) > $(ADC_EXCEPTION_BAD)/any_clock.log 2>&1
 	grep -q "^check_adc_exception: FAIL max delay paths from the ADC bus into clk_adc reach 0 of 30" \
 		$(ADC_EXCEPTION_BAD)/any_clock.log
-	! CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc \
+	! CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=flow/nokoue_pnc.sdc \
 		$(ADC_EXCEPTION_CHECK) > $(ADC_EXCEPTION_BAD)/none.log 2>&1
 	grep -q "^check_adc_exception: FAIL .*paths from clk_adc into clk_core remain at 30 capture pins" \
 		$(ADC_EXCEPTION_BAD)/none.log

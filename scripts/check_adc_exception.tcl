@@ -1,8 +1,8 @@
 # ADC input exception check
 
-# Run as: openroad -exit -no_init scripts/check_adc_exception.tcl with CHECK_ODB and CHECK_SDC
-# (a database with test_mode free, after the tree, and its SDC) in the environment, and
-# CHECK_EXCEPTION (a Tcl file sourced after the SDC) where the SDC lacks the exception. Every
+# Run as: openroad -exit -no_init scripts/check_adc_exception.tcl with CHECK_ODB (a database
+# after the tree) and CHECK_SDC (an SDC written with it, or the flow's own) in the environment,
+# and CHECK_EXCEPTION (a Tcl file sourced after the SDC) where the SDC lacks the exception. Every
 # ADC capture register must keep setup and hold paths from the ADC bus's clk_adc input delays
 # into clk_adc, and none of them may be left from clk_adc into clk_core.
 
@@ -40,6 +40,11 @@ foreach library $libraries {
     }
     read_liberty $library
 }
+# The flow's own SDC reads as after the tree, with the clocks propagated and test_mode free
+set ::clock_tree_built 1
+if {![info exists ::env(PROJECT_DIR)]} {
+    set ::env(PROJECT_DIR) [file normalize [file join [file dirname [info script]] ..]]
+}
 read_sdc $::env(CHECK_SDC)
 if {[info exists ::env(CHECK_EXCEPTION)] && $::env(CHECK_EXCEPTION) ne ""} {
     if {![file readable $::env(CHECK_EXCEPTION)]} {
@@ -54,7 +59,12 @@ set pads [get_pins -quiet {u_pad_adc_main_*/p2c u_pad_adc_aux_*/p2c}]
 if {[llength $pads] != 30} {
     fail "[llength $pads] ADC data pad outputs found, not 30"
 }
-set capture_pins [get_pins -quiet {u_core/u_adc_capture/*/D}]
+set capture_pins {}
+foreach pin [get_pins -quiet {u_core/u_adc_capture/*/D}] {
+    if {[string match {u_core/u_adc_capture/word\[*} [get_full_name $pin]]} {
+        lappend capture_pins $pin
+    }
+}
 if {[llength $capture_pins] != 30} {
     fail "[llength $capture_pins] ADC capture register data pins found, not 30"
 }
