@@ -72,7 +72,9 @@ were judged on the routed layouts of runs route-1, route-2, route-4 and route-5.
      - Flush at each sweep start. The write side is reset through its reset synchroniser, and
        sweep control clears the read side when it sees the toggle. Read start at half full less
        the synchroniser lag.
-     - bench run fifo (ADC clock offset until overflow, then a sweep start)
+     - bench run fifo (ADC clock offset until overflow, then a sweep start, and its parts
+       ``status_at_start`` and ``last_group``), the part ``bad_cuts`` of run frames, and the
+       four-state flush bench (``make sim-flush``)
    * - R8
      - In the test modes the ADC sinks sat about 1.1 ns below the core leaves, outside the skew
        target and the port-register window in capture.
