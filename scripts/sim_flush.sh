@@ -7,6 +7,7 @@ RTL=${FLUSH_RTL:-$ROOT/rtl}
 WORK=${FLUSH_WORK:-$ROOT/build/sim/flush}
 BUILD_LIMIT=${FLUSH_BUILD_LIMIT:-300}
 RUN_LIMIT=${FLUSH_RUN_LIMIT:-300}
+SEED=${FLUSH_SEED:-1}
 BENCH=$ROOT/tests/rtl/fifo_flush_tb.sv
 
 # Report a failure and stop
@@ -19,8 +20,9 @@ fail() {
 for tool in iverilog vvp timeout; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
+# The bench holds its own model of sync_2ff, so the RTL's is left out
 SOURCES=()
-for unit in sync_2ff reset_sync adc_capture sample_fifo sweep_ctrl; do
+for unit in reset_sync adc_capture sample_fifo sweep_ctrl; do
   SOURCES+=("$RTL/$unit.sv")
 done
 for file in "${SOURCES[@]}" "$BENCH"; do
@@ -40,10 +42,10 @@ if ! timeout "$BUILD_LIMIT" iverilog -g2012 -o "$WORK/flush.vvp" -s fifo_flush_t
 fi
 
 # Run the sweep start pairs
-echo "sim_flush: running"
+echo "sim_flush: running with seed $SEED"
 start=$SECONDS
 status=0
-timeout "$RUN_LIMIT" vvp -n "$WORK/flush.vvp" 2>&1 | tee "$WORK/run.log" || status=$?
+timeout "$RUN_LIMIT" vvp -n "$WORK/flush.vvp" +seed="$SEED" 2>&1 | tee "$WORK/run.log" || status=$?
 echo "sim_flush: ran for $((SECONDS - start)) s"
 [ "$status" -eq 0 ] || fail "the run exited with status $status"
 ! grep -q '^FLUSH FAIL' "$WORK/run.log" || fail "see $WORK/run.log"

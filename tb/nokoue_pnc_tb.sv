@@ -1929,6 +1929,59 @@ module nokoue_pnc_tb;
                        record_number[record] - 1, frames_checked));
   endtask
 
+  // STATUS and the overrange flags after BIST stops a sweep
+  task automatic test_status_after_bist();
+    int record;
+    int flag;
+    bit [31:0] status;
+    bit [31:0] previous;
+
+    load_case(0, "short");
+    apply_registers(0, 0);
+    wait_register_settle();
+    for (int trial = 0; trial < 3; trial++) begin
+      restore_adc_clock();
+      frames_forbidden = 1'b0;
+      align_sweep_start();
+      if (trial < 2) begin
+        flag = trial ? STATUS_UNDERFLOW : STATUS_OVERFLOW;
+        record = new_bad_record(MODE_ALL_INVALID, flag);
+        progress($sformatf("sweep %0d: %s, then BIST", record_number[record], trial ? "underflow" : "overflow"));
+        sweep_start_at($realtime + 10.0, 0);
+        spoil_sweep($realtime + 100 * core_period, flag);
+      end else begin
+        overrange_all = 1'b1;
+        record = new_record(0, MODE_ALL_INVALID, 0, slot_n0[0]);
+        record_flags_allowed[record] = 8'h0C;
+        progress($sformatf("sweep %0d: overrange words, then BIST", record_number[record]));
+        sweep_start_at($realtime + 10.0, 0);
+        #(15000);
+        expect_status(32'h7F, 32'h1C, "STATUS in the sweep of overrange words");
+      end
+      abort_allowed = 1'b1;
+      start_bist(32'h1, previous);
+      repeat (50) @(posedge clk_core);
+      if (monitor_current >= 0) buffer_emptied();
+      frames_forbidden = 1'b1;
+      abort_allowed = 1'b0;
+      overrange_all = 1'b0;
+      if (trial < 2) expect_status(32'h7F, 32'h60, "STATUS while BIST runs after a FIFO error");
+      wait_bist_done(400, status);
+      load_instruction(IR_BYPASS);
+      if (trial < 2) expect_status(32'h7F, 32'h40, "STATUS after BIST stopped a sweep with a FIFO error");
+    end
+
+    // Clean sweep after BIST stopped the sweep of overrange words
+    restore_adc_clock();
+    start_sweep(0, MODE_CLEAN, OUTPUT_DEPTH, record);
+    #(20000);
+    expect_status(32'h7F, 32'h10, "STATUS in the clean sweep after BIST");
+    finish_sweep(record);
+    if (record_flags_seen[record] != 8'h00) fail($sformatf("sweep after BIST has H3 flags 0x%02h", record_flags_seen[record]));
+    progress("STATUS and H3 held after BIST");
+  endtask
+
+
   // SPI register port
   task automatic test_spi();
     int record;
@@ -2432,7 +2485,11 @@ module nokoue_pnc_tb;
       "bad_cuts": test_bad_cuts();
       "spi": test_spi();
       "tap": test_tap();
-      "mbist_sweep": test_mbist_sweep();
+      "mbist_sweep": begin
+        test_mbist_sweep();
+        test_status_after_bist();
+      end
+      "status_after_bist": test_status_after_bist();
       "frames": begin
         test_frames();
         test_bad_cuts();
