@@ -502,8 +502,10 @@ while it is set is invalid, so the rest of the sweep's frames carry the invalid 
 that a lane gives in the first cycle after RUN included. The next sweep start recentres the FIFO.
 
 The ADC clock shares the core clock's board reference, so the FIFO absorbs only phase and drift.
-The synchronisers' lag leaves about 5 words of drift toward full and 6 toward empty, so with the
-ADC clock 20 ppm off a sweep lasts about 260,000 samples before an error.
+The synchronisers' lag leaves 5 to 6 words of drift toward full and 6 to 7 toward empty, by the
+phase of the ADC clock at the sweep start. With the ADC clock 20 ppm fast a sweep therefore lasts
+250,000 to 300,000 samples before it overflows, and with it 20 ppm slow 300,000 to 350,000
+samples before it underflows.
 
 Validity
 --------
