@@ -437,6 +437,17 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      -
      - slack 72 of 72, clocks 38 of 38 (``--only``, not a sign-off); own insertion check passes
        on the trimmed database (clk_core 2.874 to 3.345 ns, skew 0.471 ns) (``signoff-12.rst``)
+   * - route-10
+     - 362ac28 (RTL), 880562d (tree stage)
+     - detailed routing
+     - +0.103 (flow view, global route stage)
+     - 0.000
+     - - / +0.100 (flow view)
+     - 172
+     - 0 router
+     - 59%
+     - the first layout of the mended sweep-end RTL; the tree stage's hold repair closed once the
+       implementation view's exceptions were in its session (``route-10.rst``)
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, ``place.png`` the placed chip of ci-4,
 ``route.png`` the routed chip of route-1, ``route-2.png`` that of route-2, ``route-4.png`` and
@@ -455,4 +466,6 @@ build; ``signoff-9.rst`` its ECO, trim and sign-off; ``drc-full-1.rst`` the kit'
 (0 violations, 8,041 s); ``route-9.rst`` release 1.1's build with clock tree attempt 3 to the
 routed database and ``signoff-10.rst``, ``signoff-11.rst`` and ``signoff-12.rst`` its ECO, trim and sign-off runs; ``clock-4.rst`` the core clock tree's attempts 2 and 3 at
 the tree and global route stages, with their changes in ``clock-4-attempt2.diff`` and
-``clock-4-attempt3.diff``.
+``clock-4-attempt3.diff``; ``route-10.rst`` the first build of the mended sweep-end RTL, with
+its routed database's picture ``route-10.png``; ``fifo-drift-1.rst`` the FIFO's drift margin at
+20 ppm on a copy of the bench.
