@@ -1,6 +1,8 @@
 include = "signoff/nokoue_pnc.limits.toml"
 design = "design.json"
-patience = 4
+# The mutant group's proof that sets aside a lane memory's idle read enable takes about 20 s on
+# an idle machine and 42 s on a loaded one, against about 21 s at patience 4.
+patience = 8
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/nokoue_pnc/base/1_2_yosys.v"
