@@ -438,16 +438,17 @@ extracted parasitics, in every mode at three corners (``signoff-1.rst``).
      - slack 72 of 72, clocks 38 of 38 (``--only``, not a sign-off); own insertion check passes
        on the trimmed database (clk_core 2.874 to 3.345 ns, skew 0.471 ns) (``signoff-12.rst``)
    * - route-10
-     - 362ac28 (RTL), 880562d (tree stage)
-     - detailed routing
-     - +0.103 (flow view, global route stage)
+     - 362ac28 (RTL), 880562d (tree stage), 732017b (ECO to GDS)
+     - both ECO passes, trim, GDS; sign-off slack and clocks only
+     - +0.088 (sign-off, func, capture, mbist)
      - 0.000
-     - - / +0.100 (flow view)
+     - +0.263 / +0.086
      - 172
      - 0 router
      - 59%
-     - the first layout of the mended sweep-end RTL; the tree stage's hold repair closed once the
-       implementation view's exceptions were in its session (``route-10.rst``)
+     - the first layout of the mended sweep-end RTL; slack 72 of 72, clocks 38 of 38 (``--only``,
+       not a sign-off); routed before the ECO -0.210 ns; the whole sign-off was stopped before
+       it reported (``route-10.rst``)
 
 ``cell_counts.csv`` holds the per-unit counts of synth-1, ``place.png`` the placed chip of ci-4,
 ``route.png`` the routed chip of route-1, ``route-2.png`` that of route-2, ``route-4.png`` and

@@ -39,6 +39,15 @@ Tree stage, run 3::
    cts_repair: before repair, slow setup WNS -3.301 ns, fast hold WNS -1.370 ns
    cts_repair: after repair, slow setup WNS 0.110 ns, fast hold WNS 0.070 ns
 
+The ADC exception check (``scripts/check_adc_exception.tcl``) ran on the tree stage's database
+of run 3 with the flow's own SDC read as after the tree, with the commands of
+``make check-adc-exception-bad`` given by hand in the clone (the target itself was not run)::
+
+   flow/view_exceptions.tcl   max and min delay, clk_adc into clk_adc at 30 of 30 capture pins,
+                              clk_adc into clk_core at 0                                   PASS
+   exception for any clock    clk_adc into clk_adc at 0 of 30                              FAIL
+   no exception               max delay, clk_adc into clk_core at 30                       FAIL
+
 Figures by stage
 ----------------
 
@@ -98,5 +107,54 @@ Global route: 172 overflows against route 9's 88, most of them on Metal5 over th
 detailed routing still closed them with no marker. The cause of the rise was not analysed; the
 placement differs from route 9's in its RTL and in the thread count.
 
-Not run on route 10 when this record was written: the extraction of the routed database, the
-ECO, the trim, the final stage, the GDS, the sign-off command and the own checks.
+Post-route stages
+-----------------
+
+The same clone, fast-forwarded to commit 732017b (records, bench and documents only after
+880562d, so every stage to the routed database kept its key), started ``make signoff
+NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"`` at 11:21 UTC. The ECO's first pass read the routed
+database on its own extraction and ended at 12:10 with no router marker::
+
+   eco:  before, slow setup WNS -0.210 ns TNS -2.468 ns, fast hold WNS -0.179 ns, slow hold WNS 0.117 ns
+   eco:  design, 58 macro inputs over 0.40 ns given a buffer at the pin
+   eco:  repaired, slow setup WNS 0.041 ns TNS 0.000 ns, fast hold WNS -0.036 ns, slow hold WNS 0.278 ns
+   eco_clock: latest register sink 3.610 ns, 3.528 ns with the balance delay ahead of each point out, target 3.400 ns
+   eco_clock: pass 1, 76 balance delays removed, 253 added (pass 2: 121 added, pass 3: 81 added)
+   eco:  clock, slow setup WNS -0.057 ns TNS -0.114 ns, fast hold WNS -0.005 ns, slow hold WNS 0.106 ns
+   eco:  put back 55164 decap cells, left out 644 where changed cells stand
+   eco:  2072 nets touched, 992 wires removed; the router left no marker
+
+The routed database before the ECO reads -0.210 ns of setup on extracted wires (route 9:
+-0.160 ns), so the goal of 0.1 ns before the ECO is missed again.
+
+The second pass (12:10 to 12:53) read the first pass's database on its own extraction, and the
+trim (to 13:13) read the second pass's::
+
+   eco2: before, slow setup WNS -1.601 ns TNS -77.816 ns, fast hold WNS -0.299 ns, slow hold WNS -0.017 ns
+   eco2: repaired, slow setup WNS 0.122 ns TNS 0.000 ns, fast hold WNS 0.040 ns, slow hold WNS 0.113 ns
+   eco_clock: latest register sink 3.551 ns, target 3.400 ns; 24 removed, 25 added
+   eco2: clock, slow setup WNS 0.122 ns TNS 0.000 ns, fast hold WNS 0.044 ns, slow hold WNS 0.236 ns
+   eco2: put back 54991 decap cells, left out 173; 741 nets touched; the router left no marker
+   eco_trim: before, slow setup WNS -0.087 ns, fast hold WNS 0.030 ns, slow hold WNS 0.221 ns
+   eco_trim: 13 hold endpoints and 3 macro inputs trimmed; 769 double-width clock nets routed
+             again; the router left no marker
+
+The final stage ended at 13:17 and the GDS with seal ring and fill at 13:25. Then ``signoff run
+signoff/nokoue_pnc.toml --only slack,clocks -j 4`` ran on the final database into a folder of
+its own (13:17 to 13:28, beside the GDS stage), a partial run and not a sign-off::
+
+   PASS  slack        72 of 72 items passed, 366 s
+   PASS  clocks       38 of 38 items passed, 626 s
+   figures: period_ns=10 setup_slack_ns=0.087705 hold_slack_ns=0.085854
+
+The worst setup path is history bank 1's macro output ``A_DOUT[26]`` into
+``read_data[26]``, +0.088 ns at the slow corner in func, capture and mbist (signoff-12:
++0.308 ns), so the release goal of +0.10 ns is missed by 0.012 ns. Hold reads +0.086 ns at the
+fast corner in shift and capture and +0.097 ns in func and mbist, above the goal of +0.05 ns.
+
+``make signoff`` then started the whole sign-off command and the hand-off parts at 13:25; they
+were stopped with the session, before any of them reported, so no verdict, report, record or
+own check of route 10 exists. Not run: the sign-off command's other groups (DRC, LVS, equiv,
+gate-level simulation, IR drop and the rest), the own checks (insertion and skew, scan shift,
+memory BIST and reset simulations of the final netlist, utilization, signal layers, output
+window, spares, the ADC exception check, test power, droop) and the kit's whole DRC deck.
