@@ -106,7 +106,73 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco_trim: [llength $trim_hold_pins] hold endpoints and [llength $trim_slew_pins] macro inputs to trim"
+
+# Input pads over the slew limit
+# A pad's core-side output (p2c) may have 1.2 ns of slew, and the ECO gives a pad no buffer
+# beside its driver, since the driver stands in the ring. Route 10's sign-off read 1.35 ns at
+# spi_sck's p2c, whose net runs 600 um to its synchroniser and another 1,000 um to a boundary
+# scan gate. Such a net keeps its loads near the nearest one, and a sg13g2_buf_4 beside that
+# load takes the loads more than 200 um from it. Sign-off read 0.9 times this view's slew at
+# those pins, so the view's own limit keeps it.
+set trim_pad_slew 1.20
+set trim_pad_reach 200
+set trim_pad_splits {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isPad]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]
+            || [[$iterm getMTerm] getName] ne "p2c"} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/p2c"]
+        if {[llength $pin] != 1} {
+            error "eco_trim: no timer pin for [$inst getName]/p2c"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $trim_pad_slew} {
+            continue
+        }
+        set net [$iterm getNet]
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength [get_property $pin clocks]] > 0} {
+            puts "eco_trim: pad [$inst getName] at $slew ns drives a clock, left"
+            continue
+        }
+        lassign [$iterm getAvgXY] ok pad_x pad_y
+        set nearest {}
+        foreach load $loads {
+            lassign [$load getAvgXY] ok x y
+            set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $x $y]
+            }
+        }
+        lassign $nearest distance anchor_x anchor_y
+        set far {}
+        foreach load $loads {
+            lassign [$load getAvgXY] ok x y
+            if {abs($x - $anchor_x) + abs($y - $anchor_y) > $trim_pad_reach * $dbu} {
+                lappend far $load
+            }
+        }
+        if {[llength $far] == 0} {
+            error "eco_trim: pad [$inst getName] at $slew ns has no load beyond $trim_pad_reach um of its nearest"
+        }
+        lappend trim_pad_splits [list $net $far $anchor_x $anchor_y]
+        puts "eco_trim: pad [$inst getName] at $slew ns, [llength $far] of [llength $loads] loads\
+              beyond $trim_pad_reach um of the nearest"
+    }
+}
+
+puts "eco_trim: [llength $trim_hold_pins] hold endpoints, [llength $trim_slew_pins] macro inputs and\
+      [llength $trim_pad_splits] pads to trim"
 
 # Find the version decode's instruction bit 0
 # flow/spares.tcl puts an inverter (idcode_version_decode_inv_0) behind a bit whose register
@@ -150,7 +216,8 @@ if {$driver_name eq "idcode_version_decode_inv_0"} {
 }
 
 # Nothing to trim: the database passes through unchanged
-if {!$holds_inverted && [llength $trim_hold_pins] == 0 && [llength $trim_slew_pins] == 0} {
+if {!$holds_inverted && [llength $trim_hold_pins] == 0 && [llength $trim_slew_pins] == 0
+    && [llength $trim_pad_splits] == 0} {
     puts "eco_trim: nothing to trim, the database passes through unchanged"
     write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
@@ -349,6 +416,28 @@ foreach record $trim_hold_pins {
 set index 0
 foreach iterm $trim_slew_pins {
     put_ahead $iterm sg13g2_buf_4 trim_drive_$index
+    incr index
+}
+
+# Split the pads' far loads onto a buffer beside the nearest
+set index 0
+foreach record $trim_pad_splits {
+    lassign $record net far anchor_x anchor_y
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set inst [odb::dbInst_create $block $master trim_pad_$index]
+    set new_net [odb::dbNet_create $block trim_pad_${index}_net]
+    place_near $inst $anchor_x $anchor_y
+    foreach load $far {
+        if {[$load getNet] eq $net} {
+            $load disconnect
+            $load connect $new_net
+        }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $new_net
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
     incr index
 }
 
