@@ -26,15 +26,92 @@ set_propagated_clock [all_clocks]
 puts [format "eco_trim: before, slow setup WNS %.3f ns, fast hold WNS %.3f ns, slow hold WNS %.3f ns" \
     [worst_slack -corner slow -max] [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
 
-# Hold endpoints short of the goal
+# Hold floor of the trim
 # The goal is 0.05 ns of hold at every corner. On signoff-9's final database this view read
 # the ADC capture inputs' hold 0.02 to 0.03 ns below sign-off's shift and capture modes, so
-# the view's 0.06 ns floor keeps the goal. A delay cell goes ahead of each such pin whose
+# the view's 0.06 ns floor keeps the goal.
+set trim_hold_floor 0.06
+
+# Input pads over the slew limit
+# A pad's core-side output (p2c) may have 1.2 ns of slew, and the ECO gives a pad no buffer
+# beside its driver, since the driver stands in the ring. Route 10's sign-off read 1.35 ns at
+# spi_sck's p2c, whose net runs 600 um to its synchroniser and another 1,000 um to a boundary
+# scan gate. Such a net keeps its loads near the nearest one, and a sg13g2_buf_4 beside that
+# load takes the loads more than 200 um from it. Sign-off read 0.9 times this view's slew at
+# those pins, so the view's own limit keeps it. The split makes the near loads earlier: on the
+# first layout with it, sign-off read spi_cs_n's synchroniser input at -0.027 ns of hold at the
+# fast corner in shift and capture, where this view had read +0.09 ns before the split. So each
+# hold endpoint through a split pad within 0.25 ns of the hold floor joins the hold endpoints.
+set trim_pad_slew 1.20
+set trim_pad_speedup 0.25
+set trim_pad_reach 200
+set trim_pad_splits {}
+set trim_pad_hold_text ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isPad]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]
+            || [[$iterm getMTerm] getName] ne "p2c"} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/p2c"]
+        if {[llength $pin] != 1} {
+            error "eco_trim: no timer pin for [$inst getName]/p2c"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $trim_pad_slew} {
+            continue
+        }
+        set net [$iterm getNet]
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength [get_property $pin clocks]] > 0} {
+            puts "eco_trim: pad [$inst getName] at $slew ns drives a clock, left"
+            continue
+        }
+        lassign [$iterm getAvgXY] ok pad_x pad_y
+        set nearest {}
+        foreach load $loads {
+            lassign [$load getAvgXY] ok x y
+            set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $x $y]
+            }
+        }
+        lassign $nearest distance anchor_x anchor_y
+        set far {}
+        foreach load $loads {
+            lassign [$load getAvgXY] ok x y
+            if {abs($x - $anchor_x) + abs($y - $anchor_y) > $trim_pad_reach * $dbu} {
+                lappend far $load
+            }
+        }
+        if {[llength $far] == 0} {
+            error "eco_trim: pad [$inst getName] at $slew ns has no load beyond $trim_pad_reach um of its nearest"
+        }
+        lappend trim_pad_splits [list $net $far $anchor_x $anchor_y]
+        append trim_pad_hold_text [sta::redirect_string_begin]
+        report_checks -path_delay min -corner fast -through $pin \
+            -slack_max [expr {$trim_hold_floor + $trim_pad_speedup}] -format end \
+            -group_path_count 100 -endpoint_path_count 1
+        append trim_pad_hold_text [sta::redirect_string_end]
+        puts "eco_trim: pad [$inst getName] at $slew ns, [llength $far] of [llength $loads] loads\
+              beyond $trim_pad_reach um of the nearest"
+    }
+}
+
+# Hold endpoints short of the goal
+# A delay cell goes ahead of each endpoint under the floor, or behind a split pad, whose
 # setup slack takes it: sg13g2_dlygate4sd2_1 (0.16 to 0.19 ns at the fast corner, 0.36 to 0.43
 # ns at the slow corner on a light load) over 0.6 ns, sg13g2_dlygate4sd1_1 (0.12 to 0.15 ns
 # and 0.28 to 0.35 ns) over 0.45 ns; an endpoint more than 0.10 ns short takes
 # sg13g2_dlygate4sd3_1 (0.29 to 0.32 ns and 0.66 to 0.73 ns) where its setup slack is over 1.0 ns.
-set trim_hold_floor 0.06
 set trim_hold_pins {}
 set text [sta::redirect_string_begin]
 foreach corner {fast slow} {
@@ -43,7 +120,7 @@ foreach corner {fast slow} {
 }
 set text [sta::redirect_string_end]
 set seen {}
-foreach line [split $text "\n"] {
+foreach line [split "$text\n$trim_pad_hold_text" "\n"] {
     if {![regexp {^(\S+) \((\S+)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> name cell slack]} {
         continue
     }
@@ -104,70 +181,6 @@ foreach inst [$block getInsts] {
             lappend trim_slew_pins $iterm
             puts "eco_trim: macro input [get_full_name $pin] at $slew ns"
         }
-    }
-}
-
-# Input pads over the slew limit
-# A pad's core-side output (p2c) may have 1.2 ns of slew, and the ECO gives a pad no buffer
-# beside its driver, since the driver stands in the ring. Route 10's sign-off read 1.35 ns at
-# spi_sck's p2c, whose net runs 600 um to its synchroniser and another 1,000 um to a boundary
-# scan gate. Such a net keeps its loads near the nearest one, and a sg13g2_buf_4 beside that
-# load takes the loads more than 200 um from it. Sign-off read 0.9 times this view's slew at
-# those pins, so the view's own limit keeps it.
-set trim_pad_slew 1.20
-set trim_pad_reach 200
-set trim_pad_splits {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isPad]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]
-            || [[$iterm getMTerm] getName] ne "p2c"} {
-            continue
-        }
-        set pin [get_pins -quiet "[$inst getName]/p2c"]
-        if {[llength $pin] != 1} {
-            error "eco_trim: no timer pin for [$inst getName]/p2c"
-        }
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $trim_pad_slew} {
-            continue
-        }
-        set net [$iterm getNet]
-        set loads {}
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal]} {
-                lappend loads $load
-            }
-        }
-        if {[llength [get_property $pin clocks]] > 0} {
-            puts "eco_trim: pad [$inst getName] at $slew ns drives a clock, left"
-            continue
-        }
-        lassign [$iterm getAvgXY] ok pad_x pad_y
-        set nearest {}
-        foreach load $loads {
-            lassign [$load getAvgXY] ok x y
-            set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
-            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $x $y]
-            }
-        }
-        lassign $nearest distance anchor_x anchor_y
-        set far {}
-        foreach load $loads {
-            lassign [$load getAvgXY] ok x y
-            if {abs($x - $anchor_x) + abs($y - $anchor_y) > $trim_pad_reach * $dbu} {
-                lappend far $load
-            }
-        }
-        if {[llength $far] == 0} {
-            error "eco_trim: pad [$inst getName] at $slew ns has no load beyond $trim_pad_reach um of its nearest"
-        }
-        lappend trim_pad_splits [list $net $far $anchor_x $anchor_y]
-        puts "eco_trim: pad [$inst getName] at $slew ns, [llength $far] of [llength $loads] loads\
-              beyond $trim_pad_reach um of the nearest"
     }
 }
 
