@@ -136,7 +136,7 @@ trim (to 13:13) read the second pass's::
    eco2: clock, slow setup WNS 0.122 ns TNS 0.000 ns, fast hold WNS 0.044 ns, slow hold WNS 0.236 ns
    eco2: put back 54991 decap cells, left out 173; 741 nets touched; the router left no marker
    eco_trim: before, slow setup WNS -0.087 ns, fast hold WNS 0.030 ns, slow hold WNS 0.221 ns
-   eco_trim: 13 hold endpoints and 3 macro inputs trimmed; 769 double-width clock nets routed
+   eco_trim: 12 hold endpoints and 3 macro inputs trimmed; 769 double-width clock nets routed
              again; the router left no marker
 
 The final stage ended at 13:17 and the GDS with seal ring and fill at 13:25. Then ``signoff run
