@@ -1015,7 +1015,11 @@ that the wire into the macro stays short however its driver's net is routed agai
 trim stage reads the second ECO pass's own extraction and puts a cell of its own, on the free
 sites nearest the pin, ahead of each hold endpoint under +0.06 ns and each memory input over
 0.50 ns, where the ECO's 0.1 ns and 0.40 ns leave the release goals of +0.05 ns and the
-macros' limit. The ECO and trim sessions treat as false the ADC inputs' path from clk_adc into
+macros' limit. The ECO buffers no pad's driver, since it stands in the ring. Where an input
+pad's core-side output (p2c) has over 1.2 ns of slew in the trim's view, the trim gives the
+loads more than 200 um from the pad's nearest load a ``sg13g2_buf_4`` beside that load. The
+lighter net makes the near loads earlier, so every hold endpoint behind such a pad within
+0.25 ns of the 0.06 ns floor also gets a delay cell. The ECO and trim sessions treat as false the ADC inputs' path from clk_adc into
 clk_core, which the implementation view has only because it leaves ``test_mode`` free.
 
 Supply droop at capture
