@@ -168,7 +168,7 @@ interface's pin timing reaches your device intact. The load on each line must no
 
 The interface promises a byte stable from 5.0 ns before the rising edge of ``out_clk`` that
 samples it until that edge (*Nokoue-PNC interface*, Timing at the pins), and the constraints
-time the chip against exactly that. The layout of release 1.0 gives a wider window.
+time the chip against exactly that. The layouts give a wider window.
 ``make output-window`` measures it on the final database with the corner's hand-off SPEF, one
 corner a session. For each bus output it gives the time from the rising edge of ``out_clk`` at
 its pin to the change at the output's own pin, with 5 pF on every output and the 5% OCV of
@@ -177,26 +177,28 @@ pessimism of the clock path that ``out_clk`` and the output registers share, so 
 safe side. The latest change sets the setup time that your device can have and the earliest
 change its hold time.
 
-.. list-table:: Output bus window of release 1.0 at the pins (own checks of run sR)
+.. list-table:: Output bus window at the pins (own checks of runs sR and signoff-14)
    :header-rows: 1
-   :widths: 37 21 21 21
+   :widths: 34 22 22 22
 
    * - Figure
-     - Slow corner
-     - Fast corner
+     - Release 1.0, slow / fast corner
+     - Signoff 14, slow / fast corner
      - Your device
    * - bus changes after the rising edge of ``out_clk``
-     - 1.167 to 3.361 ns
-     - 0.267 to 1.294 ns
+     - 1.167 to 3.361 ns / 0.267 to 1.294 ns
+     - 0.963 to 3.229 ns / 0.188 to 1.273 ns
      -
    * - byte stable before the next edge, 10 ns later
-     - 6.639 ns
-     - 8.706 ns
-     - setup at most 6.639 ns
+     - 6.639 ns / 8.706 ns
+     - 6.771 ns / 8.727 ns
+     - setup at most 6.639 ns (release 1.0), 6.771 ns (signoff 14)
    * - byte stable after the edge that samples it
-     - 1.167 ns
-     - 0.267 ns
-     - hold at most 0.267 ns
+     - 1.167 ns / 0.267 ns
+     - 0.963 ns / 0.188 ns
+     - hold at most 0.267 ns (release 1.0), 0.188 ns (signoff 14)
+
+A device with at most 6.639 ns of setup and 0.188 ns of hold fits both layouts.
 
 Your device's setup and hold times at its pins, plus the skew between ``out_clk`` and the data
 lines on your board, must fit within the last column. Take the period jitter of the ``clk_core``
@@ -227,8 +229,9 @@ the chains. One chain also holds the chip's only lockup latch, where it moves fr
 tree to the core clock tree. The latch adds no shift cycle.
 
 On release 1.0 the chains hold 10,952 flops, 1,369 in each chain (chain trace of run sR, commit
-a9f6bdd). Chain 1 shifts flops 1 to 540 on the ADC tree and flops 541 to 1,369 on the core tree,
-and the lockup latch follows flop 540. The hand-off's chain description lists every flop in
+a9f6bdd). On signoff 14 they hold 10,951, with 1,369 in chains 0 to 6 and 1,368 in chain 7
+(chain trace of run signoff-14). On both, chain 1 shifts flops 1 to 540 on the ADC tree and the
+rest on the core tree, and the lockup latch follows flop 540. The hand-off's chain description lists every flop in
 shift order (Scan chain description below).
 
 Pins
@@ -297,7 +300,8 @@ On release 1.0 every test input meets hold in shift and capture at every corner 
 at the rising edge itself (run sR). The least margin is +0.077 ns at the fast corner, from
 ``adc_main_data[4]`` into the first flop of chain 4. The ADC capture registers, which missed hold
 by 2.336 ns on route 4, hold by +0.196 ns at the fast corner. You can therefore change the test
-inputs anywhere in the windows of the table. Release 1.0 is not signed off. Its verdict is
+inputs anywhere in the windows of the table. On signoff 14 the least hold margin in shift and
+capture is +0.086 ns at the fast corner (run signoff-14). Release 1.0 is not signed off. Its verdict is
 SIGNOFF OPEN, and the one open item is the routing group's tool row, which counts the signal
 ports' bond pads as nets above Metal5.
 
@@ -318,7 +322,7 @@ Each pattern is loaded while the previous response is unloaded.
    strobe ``out_data`` in the last 10 ns before the next edge. The bit that you drive before the
    last edge lands in position 1 of its chain, and the first strobe of a shift reads the chain's
    last position. Every chain of release 1.0 has the same length. On a layout whose chains
-   differ by one flop, the first bit that you drive into a shorter chain is a filler bit, and
+   differ by one flop, such as signoff 14, the first bit that you drive into a shorter chain is a filler bit, and
    the last strobe shows it.
 2. Within 10 ns after the last shift edge, set the other inputs to the pattern's values, and
    between 5 and 10 ns after it set ``scan_en`` to 0. Hold them from then until the capture
@@ -661,7 +665,8 @@ nanosecond from rising edges against 0.88 nF, a droop bound of 863 mV, and a zer
 and 339 mV at every edge (runs of ``make droop`` on release 1.0's final database, at the typical
 corner). On release 1.1's candidate layout (run signoff-10, not released), with 1.79 nF of decap,
 the same estimate reads 680 pC in the densest nanosecond of rising edges, 709 mV without the decap
-and 247 mV with it.
+and 247 mV with it. On signoff 14, with 1.78 nF of decap, it reads 811 pC, 823 mV without the
+decap and 293 mV with it (run signoff-14).
 
 The specification's droop budget for capture is 8.4 mV at release 1.1's setup goal and 1.8 mV at
 release 1.0's margin (*Nokoue-PNC specification*, Supply droop at capture). The bound misses it
@@ -669,7 +674,8 @@ by far, so it gives you no at-speed margin. Until a dynamic analysis with the pa
 grid shows the droop within the budget, run the capture cycle with room for the bound: at 282 mV
 (route 8's decap by the same formula; 247 mV on signoff-10) and 1.28% of delay per 10 mV the
 worst capture path's 12.6 ns grows by about 4.5 ns, so a launch to capture interval of 15 ns
-keeps its setup, and zero or repeat fill lowers the charge.
+keeps its setup, and zero or repeat fill lowers the charge. Signoff 14's 293 mV grows the path
+by about 4.7 ns, 0.2 ns more than the 15 ns interval was set for, so allow 16 ns on that layout.
 
 To repeat the runs on another database, give its results folder::
 
