@@ -50,7 +50,7 @@ global-place: floorplan
 
 # Repair and detailed placement
 place: global-place
-	$(STAGE) place build/stamps/global_place.sha flow/place_repair.tcl -- \
+	$(STAGE) place build/stamps/global_place.sha flow/place_repair.tcl flow/block_diodes.tcl -- \
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree and timing repair
@@ -119,7 +119,7 @@ eco2: eco
 # decode of a database made before its correction, and the hold endpoints and macro inputs still
 # short of their goals (flow/eco_trim.tcl)
 trim: eco2
-	$(STAGE) trim build/stamps/eco2.sha flow/eco_trim.tcl flow/view_exceptions.tcl scripts/router_markers.tcl scripts/write_views.tcl \
+	$(STAGE) trim build/stamps/eco2.sha flow/eco_trim.tcl flow/block_diodes.tcl flow/view_exceptions.tcl scripts/router_markers.tcl scripts/write_views.tcl \
 		scripts/spef_scale.py -- \
 		sh -c 'mkdir -p $(ECO) && \
 			{ $(call ECO_SPEF,slow_1p08V_125C,5_route_eco2) & $(call ECO_SPEF,fast_1p32V_m40C,5_route_eco2) & wait; } && \
@@ -642,6 +642,48 @@ signoff:
 .PHONY: drc-full
 drc-full: $(if $(filter $(RESULTS)/6_final.odb,$(VIEW_ODB)),gds)
 	signoff run signoff/nokoue_pnc_drc_full.toml --only drc -j 4 --out build/signoff/drc_full
+
+# Strict antenna check of the final GDS
+# The kit's antenna deck, changed as it is copied into the build folder: a layer's metal counts
+# toward a gate's ratio unless a diode joins the gate at that layer or below, and a diode does
+# not lift the gate to the with-diode limit, so that every gate is held to 200 (rule Ant.b).
+# The kit's deck takes a diode that only a higher metal joins as protecting the lower layers
+# too. The deck reads the macros' and pads' own metal and gates from the GDS, which the router's
+# antenna check does not see. It takes over half an hour on this die.
+ANTENNA_WORK ?= build/antenna
+ANTENNA_GDS ?= $(FILLED_GDS)
+ANTENNA_TOP ?= nokoue_pnc
+ANTENNA_THREADS ?= 8
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-deck antenna check-antenna-bad
+antenna-deck:
+	mkdir -p $(ANTENNA_WORK)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
+	@# Each change must have been made once: a kit deck that no longer matches stops here
+	test "$$(grep -c "put('has_diode', 0)" $(ANTENNA_WORK)/strict.drc)" -eq 1
+	test "$$(grep -c '{ "d" => diode, var => eval(layer.to_s) }' $(ANTENNA_WORK)/strict.drc)" -eq 1
+	test "$$(grep -c "area(d) > 0.16 ? 0 : area(#{var}) / area" $(ANTENNA_WORK)/strict.drc)" -eq 1
+	test "$$(grep -c "^script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_WORK)/strict.drc)" -eq 1
+antenna: antenna-deck $(if $(filter $(FILLED_GDS),$(ANTENNA_GDS)),gds)
+	rm -f $(ANTENNA_WORK)/$(ANTENNA_TOP).lyrdb $(ANTENNA_WORK)/$(ANTENNA_TOP).log
+	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+		-rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_WORK))/$(ANTENNA_TOP).lyrdb \
+		> $(ANTENNA_WORK)/$(ANTENNA_TOP).log 2>&1
+	python3 scripts/antenna_report.py $(ANTENNA_WORK)/$(ANTENNA_TOP).lyrdb $(ANTENNA_WORK)/$(ANTENNA_TOP).log
+
+# The strict antenna check must fail on a gate with 80 um2 of Metal2 and no diode, and pass the
+# same gate with a diode on its Metal1
+check-antenna-bad: antenna-deck
+	$(PYTHON_EXE) tests/antenna/make_layouts.py $(abspath $(ANTENNA_WORK))
+	! $(MAKE) --no-print-directory antenna ANTENNA_GDS=$(ANTENNA_WORK)/no_diode.gds ANTENNA_TOP=antenna_case \
+		ANTENNA_THREADS=2 ANTENNA_WORK=$(ANTENNA_WORK)/no_diode > $(ANTENNA_WORK)/no_diode.out 2>&1
+	grep "^  gate at (1.000, 0.500) um: 400.8 from Metal2, rules Ant.b_Metal2," $(ANTENNA_WORK)/no_diode.out
+	grep "^antenna: FAIL 1 gates over a ratio limit" $(ANTENNA_WORK)/no_diode.out
+	$(MAKE) --no-print-directory antenna ANTENNA_GDS=$(ANTENNA_WORK)/with_diode.gds ANTENNA_TOP=antenna_case \
+		ANTENNA_THREADS=2 ANTENNA_WORK=$(ANTENNA_WORK)/with_diode > $(ANTENNA_WORK)/with_diode.out 2>&1
+	grep "^antenna: PASS" $(ANTENNA_WORK)/with_diode.out
+	@echo "check-antenna-bad: the check failed on the gate without a diode and passed it with one, as it must"
 
 # Continuous integration
 ci:

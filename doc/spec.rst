@@ -839,6 +839,33 @@ they hold 35.5 and 17.9 fF each, 1.81 nF in all; the insertion itself ranks them
 15 fF per um2 of the cells' 1 um long devices. The other half stays free for the post-route ECO and the fill cells.
 The ECO takes out decap only under and beside the cells that it adds or resizes.
 
+Antenna protection
+------------------
+
+A gate's antenna ratio is the metal joined to it over its gate area, summed over the layers up to
+the one being etched, and the kit allows at most 200 (rule Ant.b). A driver or a diode protects a
+gate only from the layer that joins it. The router's antenna check reads the standard cells and
+the wires, but not the metal and gates inside a hardened block: an SRAM input's own wire takes up
+to 41% of the limit before the route adds any, and a block's output pin joins its driver only at
+the pin's layer. So every input pin of an SRAM macro or a pad cell, and every core-cell input
+that such a block drives, has an ``sg13g2_antennanp`` diode on its net within 40 um
+(``flow/block_diodes.tcl``):
+
+* after the placement repair and before detailed placement, a diode goes at each such pin, one
+  12 um step out of the macro for a macro pin, and detailed placement puts it on the nearest
+  free sites; clock-tree pins wait, since the tree builder owns those nets
+* the final trim adds a diode, on the free sites nearest the pin, for each such pin that the
+  clock tree, the repairs and the post-route ECO left without one, clock pins included, and
+  routes its net again
+* the router's own antenna repair still runs in detailed routing, in each ECO pass and in the
+  trim
+
+The strict antenna check (``make antenna``, a part of ``make signoff``) reads the final GDS with
+the kit's antenna deck, changed so that a layer's metal counts toward a gate unless a diode
+joins the gate at that layer or below, and so that a diode does not lift the gate to the
+with-diode limit. Every gate, inside the macros and pads too, is held to 200. The check fails on
+any gate above it.
+
 Spare cells
 -----------
 

@@ -454,6 +454,28 @@ foreach record $trim_pad_splits {
     incr index
 }
 
+# Put a diode beside each block pin and block-driven gate that the tree, the repairs and the
+# ECO left without one, clock pins included (flow/block_diodes.tcl)
+source $::env(FLOW_DIR)/block_diodes.tcl
+set index 0
+set trim_diode_misses 0
+foreach target [block_diode_targets 1] {
+    lassign $target kind iterm net x y
+    set name block_diode_trim_$index
+    set inst [block_diode_create $net $name]
+    if {[catch {place_near $inst $x $y} message]} {
+        odb::dbInst_destroy $inst
+        puts "eco_trim: MISS no diode beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $message"
+        incr trim_diode_misses
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr index
+}
+puts "eco_trim: $index diodes added beside block pins and gates, $trim_diode_misses without a site"
+
 puts "eco_trim: $trim_decap_removed decap cells made way"
 
 # Route the double-width clock nets again from scratch, as the ECO does

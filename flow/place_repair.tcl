@@ -21,3 +21,7 @@ set_case_analysis 0 $test_mode_pin
 puts "place_repair: setup repair after placement"
 repair_timing_helper -setup
 puts [format "place_repair: slow setup WNS %.3f ns after repair" [worst_slack -corner slow -max]]
+
+# Diodes beside the hardened blocks' pins and the gates that they drive (flow/block_diodes.tcl)
+source $::env(FLOW_DIR)/block_diodes.tcl
+block_diodes_place

@@ -38,7 +38,7 @@ signoff_step() {
 mkdir -p build/ci
 
 # Check the tools
-step tools bash -c 'for tool in signoff verilator yosys openroad python3 make; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done; test -n "${FLOW_HOME:-}" && test -d "$FLOW_HOME" && test -d "${PDK_ROOT:-}/ihp-sg13g2"'
+step tools bash -c 'for tool in signoff verilator yosys openroad klayout python3 make; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done; test -n "${FLOW_HOME:-}" && test -d "$FLOW_HOME" && test -d "${PDK_ROOT:-}/ihp-sg13g2"'
 
 # Check the reference model
 step model make --no-print-directory model-check
@@ -51,6 +51,9 @@ step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --o
 
 # See the ECO's router marker count fail on a report with markers and on a missing one
 step router_markers_bad make --no-print-directory check-router-markers-bad
+
+# See the strict antenna check fail on a gate without a diode and pass it with one
+step antenna_bad make --no-print-directory check-antenna-bad
 
 # Run the flow through detailed placement
 step flow make --no-print-directory place

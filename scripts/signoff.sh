@@ -58,6 +58,10 @@ echo "signoff: part signoff started $(date -u +%H:%M:%S) in the background, log 
 signoff run signoff/nokoue_pnc.toml --out build/signoff/nokoue_pnc ${SIGNOFF_ARGS:-} > "$LOGS/signoff.log" 2>&1 &
 signoff_pid=$!
 
+# Judge the final GDS on the strict antenna deck, the macros' and pads' own metal and gates
+# included, which the sign-off command's antenna group does not read
+part antenna "$MAKE" --no-print-directory "${BUILT[@]}" antenna
+
 # Write the hand-off views from the final database
 # The simulations below read the hand-off netlist itself, so that the netlist handed over is
 # the one that was simulated.
