@@ -13,8 +13,9 @@
 # final trim adds any that the tree, the repairs and the ECO left without one, clock pins
 # included, on free sites beside the pin.
 
-set block_diode_master sg13g2_antennanp
-set block_diode_reach 40.0
+# The flow sources its hooks inside a procedure, so these live in the global namespace
+set ::block_diode_master sg13g2_antennanp
+set ::block_diode_reach 40.0
 
 # A net on the clock tree, which the tree builder owns until the final trim
 proc block_diode_clock_net {net} {
@@ -51,17 +52,30 @@ proc block_diode_point {iterm} {
     return [list $x $y]
 }
 
+# The points of a net's placed diodes, read once per net and search
+proc block_diode_points {net} {
+    global block_diode_master block_diode_cache
+    set id [$net getId]
+    if {![dict exists $block_diode_cache $id]} {
+        set points {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $block_diode_master && [$inst isPlaced]} {
+                lappend points [block_diode_point $iterm]
+            }
+        }
+        dict set block_diode_cache $id $points
+    }
+    return [dict get $block_diode_cache $id]
+}
+
 # Whether a net has a diode within the reach of a point
 proc block_diode_near {net x y} {
-    global block_diode_master block_diode_reach
+    global block_diode_reach
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set reach [expr {$block_diode_reach * $dbu}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $block_diode_master || ![$inst isPlaced]} {
-            continue
-        }
-        lassign [block_diode_point $iterm] dx dy
+    foreach point [block_diode_points $net] {
+        lassign $point dx dy
         if {abs($dx - $x) + abs($dy - $y) <= $reach} {
             return 1
         }
@@ -72,7 +86,8 @@ proc block_diode_near {net x y} {
 # The pins that need a diode and lack one: {kind iterm net x y}, kind "pin" for a block input
 # and "gate" for a core-cell input that a block drives
 proc block_diode_targets {with_clocks} {
-    global block_diode_master
+    global block_diode_master block_diode_cache
+    set block_diode_cache [dict create]
     set block [ord::get_db_block]
     set targets {}
     set counts [dict create pin 0 gate 0 clock 0]
