@@ -368,18 +368,74 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $mended delay cells ahead of hold endpoints that repair left, $mended_short of them sg13g2_dlygate4sd2_1"
 
 
+# Move a new or resized cell that the resizer put inside a hard placement blockage to just
+# past the blockage's nearest edge inside the core, since legalization searches only 500 sites
+# and 100 rows around a cell and the northeast column's blockage is wider than that.
+proc move_out_of_blockages {cells} {
+    global block
+    set core [$block getCoreArea]
+    set step [expr {2 * [$block getDbUnitsPerMicron]}]
+    set boxes {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set moved 0
+    foreach inst $cells {
+        set bbox [$inst getBBox]
+        set cx [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set cy [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$cx <= $x0 || $cx >= $x1 || $cy <= $y0 || $cy >= $y1} {
+                continue
+            }
+            set width [expr {[$bbox xMax] - [$bbox xMin]}]
+            set height [expr {[$bbox yMax] - [$bbox yMin]}]
+            set best {}
+            foreach {distance x y} [list \
+                    [expr {$cx - $x0}] [expr {$x0 - $step - $width}] [$bbox yMin] \
+                    [expr {$x1 - $cx}] [expr {$x1 + $step}] [$bbox yMin] \
+                    [expr {$cy - $y0}] [$bbox xMin] [expr {$y0 - $step - $height}] \
+                    [expr {$y1 - $cy}] [$bbox xMin] [expr {$y1 + $step}]] {
+                if {$x < [$core xMin] || $x + $width > [$core xMax] || $y < [$core yMin] || $y + $height > [$core yMax]} {
+                    continue
+                }
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $x $y]
+                }
+            }
+            if {$best ne ""} {
+                lassign $best distance x y
+                puts [format "eco: %s moved %.1f um out of a placement blockage" [$inst getName] \
+                    [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+                $inst setLocation $x $y
+                incr moved
+            }
+            break
+        }
+    }
+    return $moved
+}
+
 # Legalize with every unchanged cell locked, so that only new and resized cells move
 proc legalize_changed {} {
     global block before_cells
     set locked {}
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
             && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend changed $inst
         }
     }
+    move_out_of_blockages $changed
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
