@@ -47,7 +47,11 @@ step model make --no-print-directory model-check
 step flush make --no-print-directory sim-flush
 
 # Check the lock, the design description, the bench, the mutants and coverage
-step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+# Four cores: the mutant group sets survivor 9 (a lane memory's read enable while idle) aside
+# only when ABC's pdr proof of it ends within the command's 24 s CPU limit. With a job on every
+# core that proof ran out of time in two runs of three; on four cores it ended in both runs,
+# after 19.1 and 20.0 s of pdr time.
+step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
 
 # See the ECO's router marker count fail on a report with markers and on a missing one
 step router_markers_bad make --no-print-directory check-router-markers-bad

@@ -1,7 +1,8 @@
 include = "signoff/nokoue_pnc.limits.toml"
 design = "design.json"
-# The mutant group's proof that sets aside a lane memory's idle read enable takes about 20 s on
-# an idle machine and 42 s on a loaded one, against about 21 s at patience 4.
+# Patience scales the command's time-outs. The mutant group's proof that sets aside a lane
+# memory's idle read enable has a 24 s CPU limit at patience 8 and at 12 alike; where it ended,
+# its pdr step took 18.5 to 20.0 s of that. CI runs that group on four cores (scripts/ci.sh).
 patience = 8
 
 [files]
