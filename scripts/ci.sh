@@ -46,12 +46,15 @@ step model make --no-print-directory model-check
 # Simulate the FIFO flush against sweep control in four states
 step flush make --no-print-directory sim-flush
 
-# Check the lock, the design description, the bench, the mutants and coverage
-# Four cores: the mutant group sets survivor 9 (a lane memory's read enable while idle) aside
-# only when ABC's pdr proof of it ends within the command's 24 s CPU limit. With a job on every
-# core that proof ran out of time in two runs of three; on four cores it ended in both runs,
-# after 19.1 and 20.0 s of pdr time.
-step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
+# Check the lock, the design description, the bench and coverage
+step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --only lock,design,bench,coverage --out build/signoff/function
+
+# Check the mutants on two cores
+# The group sets survivor 9 (a lane memory's read enable while idle) aside only when ABC's pdr
+# proof of it ends within the command's 24 s CPU limit. With a job on every core the proof ran
+# out of time in two runs of three. On four cores beside a routing job it ended twice, after 19.1
+# and 20.0 s of pdr time, and ran out of time once at the lowest priority.
+step mutants signoff_step build/ci/mutants.log run signoff/nokoue_pnc.toml --only lock,mutants -j 2 --out build/signoff/mutants
 
 # See the ECO's router marker count fail on a report with markers and on a missing one
 step router_markers_bad make --no-print-directory check-router-markers-bad
