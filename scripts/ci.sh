@@ -51,9 +51,10 @@ step function signoff_step build/ci/function.log run signoff/nokoue_pnc.toml --o
 
 # Check the mutants on two cores
 # The group sets survivor 9 (a lane memory's read enable while idle) aside only when ABC's pdr
-# proof of it ends within the command's 24 s CPU limit. With a job on every core the proof ran
-# out of time in two runs of three. On four cores beside a routing job it ended twice, after 19.1
-# and 20.0 s of pdr time, and ran out of time once at the lowest priority.
+# proof of it ends within the command's 24 s CPU limit; otherwise the group reads 25 of 30
+# against 26. Beside the ECO's routing jobs the proof ended in four runs of five at normal
+# priority (17.8 to 20.0 s of pdr time; the miss was on all cores) and in none of three CI runs at
+# the lowest priority. Two cores keep the group's own simulations off the proof's way.
 step mutants signoff_step build/ci/mutants.log run signoff/nokoue_pnc.toml --only lock,mutants -j 2 --out build/signoff/mutants
 
 # See the ECO's router marker count fail on a report with markers and on a missing one
