@@ -856,7 +856,8 @@ that such a block drives, has an ``sg13g2_antennanp`` diode on its net within 40
   free sites; clock-tree pins wait, since the tree builder owns those nets
 * the final trim adds a diode, on the free sites nearest the pin, for each such pin that the
   clock tree, the repairs and the post-route ECO left without one, clock pins included, and
-  routes its net again
+  routes its net again. A pin with no free or decap site within 100 um and ten rows is reported
+  as a miss (``eco_trim: MISS``) and gets no diode
 * the router's own antenna repair still runs in detailed routing, in each ECO pass and in the
   trim
 

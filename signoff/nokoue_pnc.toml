@@ -2,7 +2,7 @@ include = "signoff/nokoue_pnc.limits.toml"
 design = "design.json"
 # Patience scales the command's time-outs. The mutant group's proof that sets aside a lane
 # memory's idle read enable has a 24 s CPU limit at patience 8 and at 12 alike; where it ended,
-# its pdr step took 17.8 to 20.0 s of that. CI runs that group on two cores (scripts/ci.sh).
+# its pdr step took 16.1 to 20.0 s of that. CI runs that group on two cores (scripts/ci.sh).
 patience = 8
 
 [files]
