@@ -856,8 +856,11 @@ that such a block drives, has an ``sg13g2_antennanp`` diode on its net within 40
   free sites; clock-tree pins wait, since the tree builder owns those nets
 * the final trim adds a diode, on the free sites nearest the pin, for each such pin that the
   clock tree, the repairs and the post-route ECO left without one, clock pins included, and
-  routes its net again. A pin with no free or decap site within 100 um and ten rows is reported
-  as a miss (``eco_trim: MISS``) and gets no diode
+  routes its net again. Where no free or decap site lies within 100 um and ten rows of the pin,
+  as beside pads whose stretch of core edge macros or output logic fill, a diode that the net
+  already has within 250 um stands, or else the diode goes on the nearest site within 250 um
+  and 60 rows; either is reported (``eco_trim: FAR``). A pin with no site even there is
+  reported as a miss (``eco_trim: MISS``) and gets no diode
 * the router's own antenna repair still runs in detailed routing, in each ECO pass and in the
   trim
 

@@ -306,17 +306,17 @@ foreach inst [$block getInsts] {
 }
 set trim_decap_removed 0
 
-# Place a cell on the free sites nearest a point, within 100 um and 10 rows
+# Place a cell on the free sites nearest a point, within 100 um and 10 rows unless given a reach
 # It goes straight onto free sites, so that no other cell moves. Where decap fills every site
 # in reach, the decap on the nearest sites makes way.
-proc place_near {inst x y} {
+proc place_near {inst x y {reach_um 100} {row_limit 10}} {
     global dbu trim_rows trim_row_height trim_decap_removed
     set width [[$inst getMaster] getWidth]
-    set reach [expr {100 * $dbu}]
+    set reach [expr {$reach_um * $dbu}]
     foreach decap_free {0 1} {
         set best {}
         dict for {row_y entry} $trim_rows {
-            if {abs($row_y - $y) > 10 * $trim_row_height} {
+            if {abs($row_y - $y) > $row_limit * $trim_row_height} {
                 continue
             }
             lassign $entry rows spans
@@ -358,7 +358,7 @@ proc place_near {inst x y} {
         }
     }
     if {$best eq ""} {
-        error "eco_trim: no free or decap sites within 100 um and 10 rows for [$inst getName]"
+        error "eco_trim: no free or decap sites within $reach_um um and $row_limit rows for [$inst getName]"
     }
     lassign $best distance placed_x placed_y orient
 
@@ -459,13 +459,43 @@ foreach record $trim_pad_splits {
 source $::env(FLOW_DIR)/block_diodes.tcl
 set index 0
 set trim_diode_misses 0
+set trim_diode_far 0
 foreach target [block_diode_targets 1] {
     lassign $target kind iterm net x y
     set name block_diode_trim_$index
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set inst [block_diode_create $net $name]
-    if {[catch {place_near $inst $x $y} message]} {
+    # Beside a pad whose core edge the macros or the output logic fill, the nearest free site
+    # can lie beyond 100 um and ten rows. There a diode that the net already has within 250 um
+    # stands; otherwise the diode goes on the nearest site within 250 um and 60 rows. Either
+    # is reported.
+    if {[catch {place_near $inst $x $y} message] == 0} {
+        set message ""
+    } else {
+        set far_um ""
+        foreach point [block_diode_points $net] {
+            lassign $point dx dy
+            set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+            if {$distance <= 250.0 && ($far_um eq "" || $distance < $far_um)} {
+                set far_um $distance
+            }
+        }
+        if {$far_um ne ""} {
+            odb::dbInst_destroy $inst
+            puts [format "eco_trim: FAR diode beside %s: none within 100 um and 10 rows, the net's diode at %.2f um stands" \
+                $pin_name $far_um]
+            incr trim_diode_far
+            continue
+        }
+        if {[catch {place_near $inst $x $y 250 60} message] == 0} {
+            puts "eco_trim: FAR diode beside $pin_name: none within 100 um and 10 rows, one placed within 250 um"
+            incr trim_diode_far
+            set message ""
+        }
+    }
+    if {$message ne ""} {
         odb::dbInst_destroy $inst
-        puts "eco_trim: MISS no diode beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $message"
+        puts "eco_trim: MISS no diode beside $pin_name: $message"
         incr trim_diode_misses
         continue
     }
@@ -474,7 +504,7 @@ foreach target [block_diode_targets 1] {
     }
     incr index
 }
-puts "eco_trim: $index diodes added beside block pins and gates, $trim_diode_misses without a site"
+puts "eco_trim: $index diodes added beside block pins and gates, $trim_diode_far pins with the nearest beyond 100 um, $trim_diode_misses without a site"
 
 puts "eco_trim: $trim_decap_removed decap cells made way"
 
