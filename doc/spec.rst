@@ -861,8 +861,19 @@ that such a block drives, has an ``sg13g2_antennanp`` diode on its net within 40
   already has within 250 um stands, or else the diode goes on the nearest site within 250 um
   and 60 rows; either is reported (``eco_trim: FAR``). A pin with no site even there is
   reported as a miss (``eco_trim: MISS``) and gets no diode
+* the final trim reads the router's antenna check of the second ECO pass's database in full
+  (``check_antennas -verbose``) and adds, to each SRAM input's figure on a layer that no diode
+  or driver joins, the macro's own wire from its LEF (partial metal area over gate area). An
+  input over 180 gets a ``sg13g2_buf_4`` on the free sites nearest it, so that its net is the
+  buffer's short output and the long wire ends at the buffer's input, which the router's check
+  sees in full; one whose setup slack is under 0.40 ns is left and reported as a miss
+  (``eco_trim: antenna MISS``). After its routing the trim reads the check again and reports
+  each SRAM input still over 180 (``eco_trim: antenna after routing``), a forecast that the
+  strict check alone confirms
 * the router's own antenna repair still runs in detailed routing, in each ECO pass and in the
-  trim
+  trim. In the trim it first repairs to 5% below the limit, for up to three rounds, since the
+  strict check reads core gates up to about 1 above the router's check, and then for up to three
+  rounds to the limit
 
 The strict antenna check (``make antenna``, a part of ``make signoff``) reads the final GDS with
 the kit's antenna deck, changed so that a layer's metal counts toward a gate unless a diode

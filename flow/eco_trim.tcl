@@ -184,8 +184,151 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts "eco_trim: [llength $trim_hold_pins] hold endpoints, [llength $trim_slew_pins] macro inputs and\
-      [llength $trim_pad_splits] pads to trim"
+# Macro inputs near the antenna limit
+# The router's antenna check (check_antennas) counts the routed metal outside a macro, but not
+# the macro's own wire from its pin to its gates, which the macro's LEF gives as
+# ANTENNAPARTIALMETALAREA and the GDS holds. The strict check of the GDS (make antenna) counts
+# both. On route 12's routed database it read 210.3 and 201.7 at two SRAM inputs whose check
+# figures, with the LEF's partial area over the gate area added, were 208.7 and 200.4. So each
+# SRAM input whose check figure on a layer that no diode or driver joins (required ratio at the
+# limit), plus that partial ratio, is over the goal gets a sg13g2_buf_4 beside it: the pin's
+# net is then that buffer's short output, and the long wire ends at the buffer's input, which
+# the router's check sees in full. A pin whose setup slack would not take the buffer is left and
+# reported.
+set trim_antenna_limit 200.0
+set trim_antenna_goal 180.0
+set trim_antenna_setup 0.40
+set trim_antenna_pins {}
+# The LEF's partial metal area (all layers) and gate area of each macro input
+set trim_partials [dict create]
+foreach lef $::env(ADDITIONAL_LEFS) {
+    set handle [open $lef]
+    set macro ""
+    set pin ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+            continue
+        }
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            dict set trim_partials $macro $pin {0.0 0.0}
+            continue
+        }
+        if {[regexp {^\s*ANTENNAPARTIALMETALAREA\s+([0-9.eE+-]+)} $line -> area]} {
+            lassign [dict get $trim_partials $macro $pin] partial gate
+            dict set trim_partials $macro $pin [list [expr {$partial + $area}] $gate]
+        } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area]} {
+            lassign [dict get $trim_partials $macro $pin] partial gate
+            dict set trim_partials $macro $pin [list $partial [expr {max($gate, $area)}]]
+        }
+    }
+    close $handle
+}
+if {[dict size $trim_partials] == 0} {
+    error "eco_trim: no macro pins read from ADDITIONAL_LEFS"
+}
+# Macro input pins with their figure over the goal, from the check's full report
+proc antenna_estimates {report_file goal} {
+    global block trim_partials trim_antenna_limit
+    set found [dict create]
+    set handle [open $report_file]
+    set iterm ""
+    set partial_ratio 0.0
+    set cumulative ""
+    set pins 0
+    while {[gets $handle line] >= 0} {
+        if {[string match "Net: *" $line]} {
+            set iterm ""
+            continue
+        }
+        if {[regexp {^  Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin_name master]} {
+            set iterm ""
+            if {![dict exists $trim_partials $master]} {
+                continue
+            }
+            set slash [string last / $pin_name]
+            set mterm [string range $pin_name [expr {$slash + 1}] end]
+            if {![dict exists $trim_partials $master $mterm]} {
+                error "eco_trim: no LEF antenna figures for $master $mterm"
+            }
+            lassign [dict get $trim_partials $master $mterm] partial gate
+            if {$gate <= 0} {
+                error "eco_trim: no LEF gate area for $master $mterm"
+            }
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco_trim: the antenna report names $pin_name, which is not in the database"
+            }
+            set iterm [$inst findITerm $mterm]
+            set partial_ratio [expr {$partial / $gate}]
+            set layer ""
+            set cumulative ""
+            incr pins
+            continue
+        }
+        if {$iterm eq ""} {
+            continue
+        }
+        if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+            set cumulative ""
+        } elseif {[regexp {^\s+Cumulative area ratio:\s+([0-9.]+)} $line -> cumulative]} {
+        } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+            if {$cumulative ne "" && $required > 0 && $required <= $trim_antenna_limit} {
+                set figure [expr {$cumulative + $partial_ratio}]
+                if {$figure > $goal && (![dict exists $found $iterm]
+                                        || $figure > [lindex [dict get $found $iterm] 0])} {
+                    dict set found $iterm [list $figure $cumulative $partial_ratio $layer]
+                }
+            }
+            set cumulative ""
+        }
+    }
+    close $handle
+    if {$pins == 0} {
+        error "eco_trim: the antenna report $report_file names no macro input"
+    }
+    return [list $pins $found]
+}
+set trim_antenna_report $::env(REPORTS_DIR)/eco_trim_antennas_before.rpt
+file delete -force $trim_antenna_report
+check_antennas -verbose -report_file $trim_antenna_report
+lassign [antenna_estimates $trim_antenna_report $trim_antenna_goal] trim_antenna_read trim_antenna_found
+set trim_antenna_left 0
+dict for {iterm record} $trim_antenna_found {
+    lassign $record figure cumulative partial_ratio layer
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {$iterm in $trim_slew_pins} {
+        puts [format "eco_trim: antenna %s %.1f (%.1f routed on %s, %.1f inside), buffered for slew" \
+            $name $figure $cumulative $layer $partial_ratio]
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        set pin {}
+        foreach candidate [get_pins -quiet -of_objects [get_nets -quiet [[$iterm getNet] getName]]] {
+            if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+                set pin $candidate
+            }
+        }
+    }
+    if {[llength $pin] != 1} {
+        error "eco_trim: no timer pin for $name"
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $trim_antenna_setup} {
+        puts [format "eco_trim: antenna MISS %s %.1f (%.1f routed on %s, %.1f inside) left, setup slack %s ns" \
+            $name $figure $cumulative $layer $partial_ratio $setup]
+        incr trim_antenna_left
+        continue
+    }
+    lappend trim_antenna_pins $iterm
+    puts [format "eco_trim: antenna %s %.1f (%.1f routed on %s, %.1f inside), setup slack %s ns" \
+        $name $figure $cumulative $layer $partial_ratio $setup]
+}
+puts "eco_trim: $trim_antenna_read macro inputs read in the antenna report, [llength $trim_antenna_pins]\
+      over $trim_antenna_goal to buffer, $trim_antenna_left left"
+
+puts "eco_trim: [llength $trim_hold_pins] hold endpoints, [llength $trim_slew_pins] macro inputs for slew,\
+      [llength $trim_antenna_pins] for antennas and [llength $trim_pad_splits] pads to trim"
 
 # Find the version decode's instruction bit 0
 # flow/spares.tcl puts an inverter (idcode_version_decode_inv_0) behind a bit whose register
@@ -230,7 +373,7 @@ if {$driver_name eq "idcode_version_decode_inv_0"} {
 
 # Nothing to trim: the database passes through unchanged
 if {!$holds_inverted && [llength $trim_hold_pins] == 0 && [llength $trim_slew_pins] == 0
-    && [llength $trim_pad_splits] == 0} {
+    && [llength $trim_antenna_pins] == 0 && [llength $trim_pad_splits] == 0} {
     puts "eco_trim: nothing to trim, the database passes through unchanged"
     write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
@@ -432,6 +575,13 @@ foreach iterm $trim_slew_pins {
     incr index
 }
 
+# Drive the macro inputs near the antenna limit from beside them
+set index 0
+foreach iterm $trim_antenna_pins {
+    put_ahead $iterm sg13g2_buf_4 trim_antenna_$index
+    incr index
+}
+
 # Split the pads' far loads onto a buffer beside the nearest
 set index 0
 foreach record $trim_pad_splits {
@@ -528,11 +678,46 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 file delete -force $::env(REPORTS_DIR)/eco_trim_route_drc.rpt
 detailed_route {*}$route_args
+# Antenna repair, first to a margin below the limit
+# The strict check of the GDS read core gates up to 0.9 above the router's check: on route 12's
+# routed database a buffer input at 200.0 in the check read 200.5, and a register input at 199.7
+# read 200.6. Up to three rounds repair to 5% below the limit (190), then up to three more to
+# the limit itself.
+set trim_antenna_margin 5
+for {set round 0} {$round < 3} {incr round} {
+    if {![repair_antennas -ratio_margin $trim_antenna_margin]} {
+        break
+    }
+    file delete -force $::env(REPORTS_DIR)/eco_trim_route_drc.rpt
+    detailed_route {*}$route_args
+}
+puts "eco_trim: $round antenna rounds with a margin of $trim_antenna_margin%"
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     file delete -force $::env(REPORTS_DIR)/eco_trim_route_drc.rpt
     detailed_route {*}$route_args
 }
+if {[check_antennas]} {
+    puts "eco_trim: antenna MISS the router's check still finds violations after the repair rounds"
+}
+# What the router's check, with the macros' own wire added, gives for the macro inputs now: a
+# forecast of the strict check, which alone judges the GDS
+set trim_antenna_report $::env(REPORTS_DIR)/eco_trim_antennas_after.rpt
+file delete -force $trim_antenna_report
+check_antennas -verbose -report_file $trim_antenna_report
+lassign [antenna_estimates $trim_antenna_report $trim_antenna_goal] trim_antenna_read trim_antenna_found
+set trim_antenna_over 0
+dict for {iterm record} $trim_antenna_found {
+    lassign $record figure cumulative partial_ratio layer
+    puts [format "eco_trim: antenna after routing %s %.1f (%.1f routed on %s, %.1f inside)" \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $figure $cumulative $layer $partial_ratio]
+    if {$figure > $trim_antenna_limit} {
+        incr trim_antenna_over
+    }
+}
+puts "eco_trim: after routing, [dict size $trim_antenna_found] of $trim_antenna_read macro inputs over\
+      $trim_antenna_goal and $trim_antenna_over over $trim_antenna_limit in the router's check with\
+      the macros' own wire"
 source $::env(ECO_SCRIPTS)/router_markers.tcl
 set markers [router_markers $::env(REPORTS_DIR)/eco_trim_route_drc.rpt]
 if {$markers > 0} {
