@@ -34,3 +34,41 @@ Stage times (``Elapsed time`` in the logs): global placement 552 s, tree 944 s, 
 
 No layout picture was made of route 12's routed database: route 11's (``route-11.png``) is of
 a database whose figures above are all equal.
+
+Strict check of the routed database
+-----------------------------------
+
+Before the ECO, route 12's routed database was written to a GDS without seal ring and fill in a
+one-off session, and ``make antenna ANTENNA_GDS=`` read it (3 threads, 55 minutes). Twelve gates
+on four nets were over 200:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Net's gate
+     - Strict check
+     - Layer
+     - Router's check (+ the macro's own wire)
+   * - lane memory 1, ``A_BIST_DIN[12]``
+     - 210.3
+     - Metal2
+     - 188.1 (+ 20.6 = 208.7)
+   * - lane memory 2, ``B_BIST_ADDR[0]``
+     - 201.7
+     - Metal2
+     - 151.5 (+ 48.9 = 200.4)
+   * - a register's D input, lane memory 2's ``read_data[26]``
+     - 200.6
+     - Metal3
+     - 199.69
+   * - six gates on ``u_core/u_hilbert_iq/wire27672``, a ``sg13g2_buf_8``'s A input among them
+     - 200.5
+     - Metal4
+     - 200.0
+
+The diodes beside the blocks therefore leave SRAM inputs over the limit where the routed wire
+alone comes near it, because the macro's own wire adds up to 49 to the ratio; and the strict
+check reads core gates up to 0.9 above the router's check. The trim of commit 6fbc141 acts on
+both: a buffer ahead of each SRAM input whose router figure plus the macro's own wire is over
+180, and antenna repair to 5% below the limit (``signoff-16.rst``).

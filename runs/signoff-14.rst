@@ -131,3 +131,16 @@ memory had fallen to 4 GB with the sign-off command holding 15 GB and the deck's
 7 GB.
 
 ``runs/signoff-14.png`` is the final database's layout picture.
+
+Strict antenna check
+--------------------
+
+The strict check (``make antenna``: the kit's antenna deck with a diode or driver counted only
+from the layer that joins it, every gate inside the macros and pads included, each held to 200)
+was not part of ``make signoff`` when this run was made. Read afterwards on this run's final
+filled GDS, it finds ten SRAM input nets over 200, on Metal3 and Metal4: 267, 263, 258, 257,
+245, 240, 238, 230, 225 and 221, at BIST and functional address pins of lane memories 0, 1 and
+2 and history banks 0, 2 and 3 (worst: lane memory 2's ``A_BIST_ADDR[7]`` at 267 on Metal4;
+lane memory 1's ``B_BIST_ADDR[5]`` at 263 on Metal3). The sign-off antenna group and the
+router's check, which do not count the wire and gates inside the macros, pass this layout. The
+antenna limit is a miss on signoff 14.
