@@ -871,9 +871,9 @@ that such a block drives, has an ``sg13g2_antennanp`` diode on its net within 40
   each SRAM input still over 180 (``eco_trim: antenna after routing``), a forecast that the
   strict check alone confirms
 * the router's own antenna repair still runs in detailed routing, in each ECO pass and in the
-  trim. In the trim it first repairs to 5% below the limit, for up to three rounds, since the
-  strict check reads core gates up to about 1 above the router's check, and then for up to three
-  rounds to the limit
+  trim. In the trim it first repairs to 5% below the limit, for up to three rounds that each add
+  a diode, since the strict check reads core gates up to about 1 above the router's check, and
+  then for up to three rounds to the limit
 
 The strict antenna check (``make antenna``, a part of ``make signoff``) reads the final GDS with
 the kit's antenna deck, changed so that a layer's metal counts toward a gate unless a diode

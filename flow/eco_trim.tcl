@@ -683,9 +683,24 @@ detailed_route {*}$route_args
 # routed database a buffer input at 200.0 in the check read 200.5, and a register input at 199.7
 # read 200.6. Up to three rounds repair to 5% below the limit (190), then up to three more to
 # the limit itself.
+# repair_antennas can return true without inserting a diode, so a round that adds none ends
+# the loop instead of routing again.
+proc trim_antenna_diodes {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::block_diode_master} {
+            incr count
+        }
+    }
+    return $count
+}
 set trim_antenna_margin 5
 for {set round 0} {$round < 3} {incr round} {
-    if {![repair_antennas -ratio_margin $trim_antenna_margin]} {
+    set diodes_before [trim_antenna_diodes]
+    set found [repair_antennas -ratio_margin $trim_antenna_margin]
+    set diodes_added [expr {[trim_antenna_diodes] - $diodes_before}]
+    puts "eco_trim: antenna round [expr {$round + 1}] with a margin of $trim_antenna_margin%, $diodes_added diodes"
+    if {!$found || $diodes_added == 0} {
         break
     }
     file delete -force $::env(REPORTS_DIR)/eco_trim_route_drc.rpt
